@@ -1,0 +1,181 @@
+..
+   ============================================================================
+   design_review.rst    Emersonite-PWC plan review findings and their checks
+   ============================================================================
+
+=============================
+Emersonite-PWC Design Review
+=============================
+
+1 Findings
+==========
+
+The plan was reviewed before design work, and each finding below came with a
+failing case and led to a change of the plan. R1 to R12 come from the first
+review. S1 to S5 come from a second review, which found its cases by reading
+the plan and the requirements and ran nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With the norm of column j+1 folded into the update pass of step j, the
+       path from the read of that column's last element to the write of its
+       first normalized element came to 22 cycles, over the 20-cycle limit.
+     - high
+     - Every column gets its own norm pass, which adds 30 cycles per PRG
+       (456 in all).
+     - RTL assertion in ``pwc_seq``, active in all bench runs
+   * - R2
+     - With alpha 0.25, reciprocal 4.0 and four users on orthogonal Hadamard
+       rows with all elements 0.177, the column norm is 0.75, so the lower
+       block scaled by the reciprocal (1.333) saturated and every weight came
+       out 25% low, although the true weights (0.314) fit.
+     - high
+     - The reciprocal scales each 40-bit weight sum in the lane write-back
+       path, before the only rounding.
+     - test=extremes
+   * - R3
+     - A PRG's alpha block was written at its copy and its reciprocal read
+       about 700 cycles later, so a configuration change in between halved or
+       doubled all weights of that PRG.
+     - high
+     - Count, alpha and reciprocal are latched at each PRG's first beat and
+       travel with the PRG.
+     - test=config, test=counts
+   * - R4
+     - At full rate the next PRG's norms entered the sorter about 140 cycles
+       before the previous PRG's copy started, so the copy fetched the wrong
+       users.
+     - medium
+     - At ``s_axis_tlast`` the four indices move into an index register owned
+       by that intake bank until its copy ends.
+     - test=workload (a new selection in each PRG), test=backpressure
+   * - R5
+     - ``hresetn`` falling while the configuration request was up cleared the
+       holding register before the core sampled it, so the core took alpha 0
+       and reciprocal 0, or a mix of old and cleared bits.
+     - high
+     - Four-phase handshake whose holding register has no reset and loads
+       only while no request is pending.
+     - test=fabric_reset (resets at several offsets inside a transfer)
+   * - R6
+     - A local two-flop synchronizer on ``hresetn`` still held the slave in
+       reset when the master started a write on the first edge after reset,
+       so the write completed with OKAY and was lost.
+     - high
+     - ``hresetn`` is taken as synchronous to ``hclk`` and resets the fabric
+       flops directly.
+     - test=fabric_reset, test=both_resets (write and read-back in the first
+       cycle after release)
+   * - R7
+     - After an odd number of completed PRGs a core reset returned the done
+       toggle to 0, so the fabric counted a dropped PRG and raised the
+       interrupt.
+     - medium
+     - Events cross as four-phase handshakes, which a reset can abort but
+       never start.
+     - test=core_reset (reset after one and after two completed PRGs)
+   * - R8
+     - Alpha 0 with an all-zero candidate gave a zero norm outside the seed
+       table, alpha below 0x0081 left the reciprocal unrepresentable, and a
+       negative alpha negated all weights.
+     - medium
+     - ALPHA accepts only 0x0081 to 0x7FFF. Other values are ignored and set
+       CONFIG_ERROR.
+     - test=regs (writes of 0, 0x0080 and 0x8000), test=extremes (alpha
+       0x0081 with an all-zero candidate selected)
+   * - R9
+     - An RVT BUFx12 tree doubling back from a centre trunk came to about
+       370 ps at SS, 390 ps with the late derate, over the 350 ps insertion
+       limit.
+     - high
+     - LVT clock buffers and clock gates, with the tree rooted at the
+       ``clk`` pin.
+     - clock tree report at SS and FF, Vt count
+   * - R10
+     - A hand-built trunk with the remaining nets built one by one left gated
+       branches unbalanced, 84 ps of skew with 72 gates on this kit, over the
+       80 ps limit before corner spread.
+     - medium
+     - The tree builder starts at the pin with clock wires estimated on M5 and
+       balances gated leaf nets, with added buffers where needed.
+     - clock tree report at SS and FF (skew over all sinks)
+   * - R11
+     - At 144 x 96 um the stacked intake SRAMs took 88 um of height with
+       halos, leaving 8 um for 67 intake pins beside the clock and scan
+       corner.
+     - medium
+     - The intake SRAMs sit side by side halfway up the west edge with a
+       channel of at least 6 um, unless the core at RTL freeze is at least
+       100 um high.
+     - floorplan check in CI, global-route overflow at the first placement
+   * - R12
+     - The working SRAM returns two elements a cycle, so column passes
+       stay at 10 cycles with two or three lanes, and the 380 cycles first
+       planned at three lanes could not be reached.
+     - medium
+     - The specification gives 414 cycles at three lanes, gained in the weight phase
+       only, and ``LANES`` is chosen between 2 and 3 by the cell count.
+     - ``FIGURE cycles_per_prg`` from test=workload
+   * - S1
+     - The projection coefficient had no stated format. With user A at 0.5 on
+       all 16 ports, user B at 0.5 on 14 ports and -0.5 on two, and a small
+       alpha, the coefficient is 1.5, which a 16-bit saturation turns into
+       1.0, so the residue is not orthogonal. The coefficient can reach
+       sqrt(32) = 5.66.
+     - high
+     - The coefficient is 18 bits signed with 14 fraction bits, rounded half
+       up and fed to the 18-bit multiplier operand. Write-backs to the SRAM
+       keep their 16-bit saturation.
+     - test=extremes
+   * - S2
+     - Alpha and its reciprocal sat in separate registers whose writes each
+       started a transfer, and a write could land while a request was
+       pending, so the engine could hold alpha and reciprocal from different
+       writes.
+     - high
+     - A COMMIT bit sends count, alpha and reciprocal as one set. A commit
+       during a transfer is remembered and sent after it, and STATUS shows
+       it as COMMIT_PENDING.
+     - test=config
+   * - S3
+     - The core could leave reset without a configuration and block the
+       intake, because the fabric's detector of a core reset could leave its
+       own reset holding the wrong value and could miss a core reset shorter
+       than an ``hclk`` cycle.
+     - high
+     - A core level for a missing configuration is set by core reset, cleared
+       on capture, and synchronized to ``hclk`` with reset value 0. The
+       fabric starts a transfer whenever it sees the level high.
+     - test=both_resets, test=core_reset (short pulse)
+   * - S4
+     - PRG framing was undefined where ``s_axis_tlast`` and the count
+       disagree, as after a core reset in mid-PRG, so a bank could mix two
+       PRGs and all later PRGs would stay shifted.
+     - high
+     - A PRG ends only at ``s_axis_tlast``. A length other than 8 x count is
+       discarded with FRAME_ERROR and its bank freed, and no beat past the
+       expected length is written.
+     - test=framing
+   * - S5
+     - The asynchronously asserted core reset fed flops that use it as a
+       synchronous reset, so its assertion could give a one-cycle false beat
+       and leave flops metastable.
+     - high
+     - Two more ``clk`` flops without asynchronous reset follow the
+       synchronizer, so assertion and release are both synchronous and timed.
+     - test=core_reset, static timing of the reset tree
+
+2 Status
+========
+
+All fixes are part of Emersonite-PWC Specification and Emersonite-PWC
+Interface. None of the covering tests and runs has been made
+yet.

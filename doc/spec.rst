@@ -1,0 +1,557 @@
+..
+   ============================================================================
+   spec.rst    Emersonite-PWC specification, floorplan and clocking
+   ============================================================================
+
+=============================
+Emersonite-PWC Specification
+=============================
+
+1 Design
+========
+
+Emersonite-PWC computes MMSE precoding weights for 16 antenna ports and 4
+co-scheduled layers, one weight set per precoding resource block group (PRG).
+Channel vectors of up to 32 candidate users per PRG stream in from the channel
+estimator. The block keeps the four users with the largest channel norm, runs
+modified Gram-Schmidt (MGS) on the conjugate channel stacked over the
+regularization constant alpha times a 4x4 identity, and forms the weights as
+the upper block of the orthonormal factor times the conjugate transpose of its
+lower block, scaled by the programmed reciprocal of alpha. The method is the
+MMSE precoder of ASIP Design for Multiuser MIMO Broadcast Precoding, Sections
+II, III.B and III.C, with the norm sorter and the seeded inverse square root of
+Section IV.A.
+
+The block is one flat hard macro in ASAP7 with top module ``pwc``. The core
+clock ``clk`` runs at 1.06 GHz (943 ps) at the SS corner, and the AHB-Lite
+fabric clock ``hclk`` runs at 400 MHz, asynchronous to ``clk``. The parameter
+``LANES`` (1 to 3, default 2) sets the number of complex multiply-accumulate
+lanes. At two lanes the block is estimated at 48,000 cells plus five SRAM
+macros. The chip carries two instances, so the macro holds no chip-level logic.
+
+Nothing has been synthesized, placed or simulated yet. All figures in this
+document are plan estimates, and figures that rest on the typical-only SRAM
+models are marked as estimates. Ports, registers and their timing are
+specified in Emersonite-PWC Interface.
+
+The units are one module each, as listed in the table below.
+
+=====================  ==========================================================
+Module                 Function
+=====================  ==========================================================
+``pwc_intake``         AXI4-Stream slave, framing, ping-pong bank select, intake
+                       SRAM writes
+``pwc_norm``           squared norm of each candidate as it streams in
+``pwc_select``         four-entry insertion sorter, index register per bank
+``pwc_seq``            copy of the selected users, MGS and weight schedules,
+                       working SRAM and FIFO addressing
+``pwc_lane``           complex multiplier, two 40-bit accumulators, write-back
+                       multiplier, rounding and saturation (one per lane)
+``pwc_isqrt``          inverse square root
+``pwc_pivot``          pivot column and lower 4x4 block of the orthonormal factor
+``pwc_outfifo``        four-slot output FIFO and AXI4-Stream master
+``pwc_regs``           AHB-Lite slave, registers, interrupt
+``pwc_cdc``            configuration and event handshakes between the clocks
+wrappers               ``pwc_sram_sp256x64``, ``pwc_sram_1r1w128x64``,
+                       ``pwc_icg``, ``pwc_sync``, ``pwc_rst_sync``,
+                       ``pwc_clk_mux``
+=====================  ==========================================================
+
+2 Function
+==========
+
+2.1 Intake
+----------
+
+A PRG carries N candidate users (N from 4 to 32) in arrival order. Each user
+takes 8 beats, and beat b of a user holds antenna ports 2b and 2b+1, so a PRG
+is exactly 8N beats long. Beats are written into the intake bank being filled
+at word ``user*8 + beat``. The candidate count, alpha and the reciprocal in
+force at the PRG's first beat are latched with it and travel with the PRG
+through its intake bank, working SRAM and FIFO slot. Bit packing and framing
+are given in Emersonite-PWC Interface, Section 2.
+
+2.2 Norm and selection
+----------------------
+
+The norm of candidate u is the exact sum of I*I + Q*Q over its 16 raw intake
+elements, a 36-bit unsigned value. The selector keeps the four largest norms
+with their indices (0 to N-1 in arrival order) by insertion. A new candidate
+displaces an entry only if its norm is strictly greater, so on a tie the lower
+index stays ahead. Rank 0 holds the largest norm and becomes layer 0. With N
+of at least 4, four users are always selected. At a good ``s_axis_tlast`` the
+four indices move into the index register owned by that intake bank, where
+they stay until the bank has been copied.
+
+2.3 Working matrix
+------------------
+
+The working matrix A has 20 rows and 4 columns of complex Q1.15 values. Column
+k holds the user selected for layer k. Rows 0 to 15 hold the conjugate of that
+user's elements, (I, sat(-Q, 16)), so a Q of -32768 becomes 32767. Rows 16 to
+19 hold the alpha block, with row 16+k set to (alpha, 0) and the other three
+rows zero. ``pwc_seq`` copies the four users from the full intake bank into a
+free working SRAM, adds the alpha block, and then releases the bank. The copy
+of one PRG overlaps the engine's work on the previous PRG in the other working
+SRAM.
+
+2.4 Modified Gram-Schmidt
+-------------------------
+
+For each column j from 0 to 3, the engine performs these steps:
+
+1. It forms the column norm N of column j over all 20 rows.
+2. ``pwc_isqrt`` returns the mantissa R and the shift s (Section 3.4).
+3. A scale pass writes the normalized column q_j back to its SRAM column and
+   into the pivot flops.
+4. For each later column k, a dot pass forms the projection coefficient
+   r_jk = q_j^H a_k.
+5. For each later column k, an update pass writes a_k - r_jk q_j back in place.
+
+Afterwards column k holds q_k. Rows 0 to 15 form Q1 and rows 16 to 19 form Q2.
+Q2 is upper triangular (Q2[l][k] = 0 for l > k) without rounding error,
+because the zero rows of the alpha block stay zero through the updates. For
+the same reason row 16+j of column j still holds alpha when its norm is taken,
+so N is at least alpha squared and never zero.
+
+2.5 Weights
+-----------
+
+The weight for antenna port p and layer l is recip times the sum over k of
+Q1[p][k] conj(Q2[l][k]), which is the MMSE weight (1/alpha) Q1 Q2^H of ASIP
+Design for Multiuser MIMO Broadcast Precoding, Section III.C. The engine does
+not derive the reciprocal from alpha. Software programs RECIP as 2^23 / ALPHA
+rounded to an integer (0x0400 for the reset value ALPHA = 0x2000).
+
+2.6 Output order
+----------------
+
+A weight set leaves as 32 beats, layer by layer. Beat 8l + b (l = 0 to 3,
+b = 0 to 7) carries W[2b][l] and W[2b+1][l]. The selected indices travel with
+the set in ``m_axis_tuser``. Bit packing, ``m_axis_tlast`` and ``m_axis_tuser``
+are given in Emersonite-PWC Interface, Section 3.
+
+3 Arithmetic
+============
+
+3.1 Notation
+------------
+
+The rules below are bit-exact, and the reference model (``model/pwc_model.py``)
+implements exactly these. All values are two's-complement integers, and a
+complex value is the pair (re, im). Rounding and saturation are defined as
+follows::
+
+   rnd(x, n) = floor(x / 2^n + 1/2) = (x + 2^(n-1)) >>> n
+   sat(x, w) = min(max(x, -2^(w-1)), 2^(w-1) - 1)
+
+``rnd`` rounds half up for negative x as well, so rnd(-3, 1) = -1. Apart from
+the truncating shifts of Section 3.4, all sums and products not wrapped in
+``rnd`` or ``sat`` are exact.
+
+3.2 Number formats
+------------------
+
+The formats of the values that pass between steps are listed below. A value v
+with f fraction bits stands for v / 2^f.
+
+=============================  ==============  =====  ========  ================
+Value                          Format          Bits   Fraction  Range
+=============================  ==============  =====  ========  ================
+intake element I, Q            signed Q1.15    16     15        [-1, 1)
+candidate norm                 unsigned        36     30        [0, 32]
+working matrix element         signed Q1.15    16     15        [-1, 1)
+alpha                          signed Q1.15    16     15        [0.0039, 1)
+reciprocal (recip)             unsigned UQ8.8  16     8         [1, 256)
+lane accumulator               signed          40     30        [-512, 512)
+column norm N                  unsigned        36     30        [0, 40]
+seed X0                        unsigned        17     16        (1, 2)
+isqrt mantissa R               signed          18     16        [1, 2)
+isqrt shift s                  unsigned        5      0         0..17
+coefficient r_jk               signed Q4.14    18     14        [-8, 8)
+weight W                       signed Q1.15    16     15        [-1, 1)
+=============================  ==============  =====  ========  ================
+
+3.3 Write-back rules
+--------------------
+
+Each step below lists its exact formula. The re and im parts are rounded and
+saturated separately. Write-backs to the working SRAM and the output FIFO
+saturate to 16 bits. The coefficient is held in 18 bits and is never
+saturated to 16.
+
+Column norm, exact, below 2^36 because 40 squares come to at most 40 x
+2^30::
+
+   N = sum(i = 0..19) re[i]^2 + im[i]^2
+
+Scale pass, for each element x of column j (x * R is a 34-bit product)::
+
+   q = sat(rnd(x * R, 19 - s), 16)
+
+Dot pass and coefficient, with q = q_j[i] and a = a_k[i], exact in 40 bits::
+
+   acc.re = sum(i = 0..19) q.re * a.re + q.im * a.im
+   acc.im = sum(i = 0..19) q.re * a.im - q.im * a.re
+   r_jk   = (sat(rnd(acc.re, 16), 18), sat(rnd(acc.im, 16), 18))
+
+Update pass, for each row of column k, with r = r_jk in Q4.14 and 16x18
+products::
+
+   re' = sat(rnd((a.re << 14) - (r.re * q.re - r.im * q.im), 14), 16)
+   im' = sat(rnd((a.im << 14) - (r.re * q.im + r.im * q.re), 14), 16)
+
+Weights, with q1 = Q1[p][k] and q2 = Q2[l][k], and S * recip exact in units of
+2^-38::
+
+   S.re = sum(k = 0..3) q1.re * q2.re + q1.im * q2.im
+   S.im = sum(k = 0..3) q1.im * q2.re - q1.re * q2.im
+   W    = (sat(rnd(S.re * recip, 23), 16), sat(rnd(S.im * recip, 23), 16))
+
+The reciprocal multiplies the full sum before its only rounding. Scaling Q2 by
+the reciprocal first would saturate whenever a column norm is below 1.0.
+
+3.4 Inverse square root
+-----------------------
+
+``pwc_isqrt`` takes N as a 36-bit unsigned value. It normalizes by an even
+shift, reads a seed from a 64-entry table, applies one Newton-Raphson step
+x1 = x0 (1.5 - 0.5 a x0^2) as in ASIP Design for Multiuser MIMO Broadcast
+Precoding, Section IV.A, and returns an 18-bit mantissa with the shift::
+
+   s    = largest integer in 0..17 with (N << 2s) < 2^36
+   M    = (N << 2s) mod 2^36
+   X0   = SEED[M[35:30]]
+   A18  = M[35:18]
+   t1   = (X0 * X0) >> 18
+   t2   = (A18 * t1) >> 18
+   U    = 49152 - t2
+   X1   = X0 * U
+   R    = min(131071, rnd(X1, 15))
+
+The seed table holds, for each index i from 16 to 63::
+
+   SEED[i] = floor(524288 / sqrt(i + 0.5) + 0.5)
+
+This is 2^16 / sqrt((i + 0.5) / 64), a 17-bit value. Entries 0 to 15 are zero
+and are not reachable, because the even shift leaves one of the two top bits
+of M set. For N = 0 the shift is 17, but N is at least alpha squared (Section
+2.4). The result satisfies 1 / sqrt(N / 2^30) ~ (R / 2^16) * 2^(s - 3). The
+``pwc_isqrt`` seed constants are generated by the reference model.
+
+3.5 Precision limit
+-------------------
+
+The working matrix holds Q1.15 values, so an update whose residue exceeds 1.0
+in magnitude saturates on write-back and the residue is no longer orthogonal
+to the pivot. For example, a pivot column with elements (0.5, 0.5, 0.5, 0.5)
+on four ports and a later column (-1, 1, 1, 1) on the same ports give
+r = 1.0, and the first residue element is -1 - 0.5 = -1.5, which is written
+back as -1.0.
+
+In exact arithmetic a residue has no larger 2-norm than the column it came
+from, and no element exceeds that 2-norm. The saturation is therefore avoided
+if the channel estimator scales its output so that each candidate's norm plus
+alpha squared stays below 0.99 (in the units of Section 3.2), which leaves room
+for the rounding of the earlier steps. That bound also keeps the coefficients
+below 1.0. Weights of magnitude 1.0 or more saturate in the same way.
+
+4 Schedule and throughput
+=========================
+
+4.1 Passes
+----------
+
+The lanes are row-parallel. Each lane contains a complex multiplier of four
+16x18 multipliers in two stages, two 40-bit accumulators (re, im), a
+write-back multiplier and the round-and-saturate stage. A working SRAM word
+holds two rows, and lane 0 takes the even row and lane 1 the odd row. A pass
+over a 20-row column reads 10 words, so it takes 10 cycles at two lanes.
+
+The MGS runs in passes. Each column gets a separate norm pass. Each step j has
+its loop, one scale pass, one dot pass per later column, a coefficient
+reduction of 4 cycles, and one update pass per later column. The weight phase
+reads Q1 from the working SRAM, takes Q2 from ``pwc_pivot``, and performs 256
+complex multiply-accumulates (16 ports, 4 layers, 4 terms). For each port pair
+b it reads the four words 10k + b and writes the four beats 8l + b of the FIFO
+slot.
+
+4.2 Fixed loop
+--------------
+
+The lane accumulators feed back every cycle, so the path from the read of
+column j's last element in its norm pass to the write of its first normalized
+element has a fixed length of at most 20 cycles. Timing on this path is met by
+logic design and cell choice, not by added stages. The planned split is given
+below.
+
+================================================  ======
+Step                                              Cycles
+================================================  ======
+SRAM read into the lane input register            1
+complex square, two stages, and accumulate        3
+sum of the lane accumulators                      1
+leading-zero count and even shift                 2
+seed table                                        1
+Newton-Raphson, three multiplies and a subtract   5
+round to 18 bits                                  1
+scaling multiply, two stages                      2
+round half up and saturate                        1
+SRAM write                                        1
+total (limit 20)                                  18
+================================================  ======
+
+A norm folded into the previous update pass would add the update arithmetic to
+this path and make it 22 cycles, which is why each column has a separate norm
+pass. An assertion in ``pwc_seq`` fails any loop longer than 20 cycles.
+
+4.3 Cycle budget per PRG
+------------------------
+
+The table gives the planned lane time per PRG for each value of ``LANES``,
+with the loop counted at its 20-cycle limit. The copy of the next PRG overlaps
+this time.
+
+========================================================  =========  =========  =========
+Phase                                                     LANES = 1  LANES = 2  LANES = 3
+========================================================  =========  =========  =========
+norm passes, one per column                               80         40         40
+step 0 (loop, scale, 3 dot passes, reduction, 3 updates)  164        94         94
+step 1 (loop, scale, 2 dot passes, reduction, 2 updates)  124        74         74
+step 2 (loop, scale, 1 dot pass, reduction, 1 update)     84         54         54
+step 3 (loop and scale pass)                              40         30         30
+weight products (256 complex MACs) and drain of 6         262        134        92
+pass turnarounds                                          30         30         30
+total (limit 512)                                         784        456        414
+========================================================  =========  =========  =========
+
+One lane fails the limit. A third lane gains only in the weight phase. The
+working SRAM returns one word, two elements, per cycle, and each MGS pass
+performs one multiply-accumulate per element read, so those passes stay at 10
+cycles with three lanes. The weight phase performs four multiply-accumulates
+per element read (one per layer), so it is limited by the lanes. It reaches 86
+cycles of products at three lanes if a row pair is held in flops for the third
+lane. ``LANES`` is chosen between 2 and 3 by the cell count at first synthesis.
+
+5 Memories
+==========
+
+The five SRAM macros are ASAP7 kit macros behind wrappers, as listed below.
+Their Liberty models are typical only, so the constraints derate them by 10%.
+
+======================================  ========================  =============  ======================================
+Instance                                Macro                     Size (um)      Use
+======================================  ========================  =============  ======================================
+``u_intake_ram0``, ``u_intake_ram1``    ``fakeram_256x64``        16.72 x 42.00  intake banks, one PRG each
+``u_work_ram0``, ``u_work_ram1``        ``fakeregfile_128x64``    8.36 x 33.60   working matrix, one per PRG in flight
+``u_wfifo_ram``                         ``fakeregfile_128x64``    8.36 x 33.60   output FIFO, four slots of 32 words
+======================================  ========================  =============  ======================================
+
+The word layouts are given in the next table. An element occupies 32 bits,
+with re (I) in the low half and im (Q) in the high half.
+
+=================  ===================  ========================================================
+Memory             Word address         Contents
+=================  ===================  ========================================================
+intake bank        ``user*8 + beat``    intake beat as received, ports 2b in [31:0] and 2b+1
+                                        in [63:32], words past 8N not written
+working SRAM       ``10*k + b``         rows 2b in [31:0] and 2b+1 in [63:32] of column k,
+                                        b = 0 to 9 (words 0 to 39 used)
+output FIFO        ``slot*32 + beat``   output beat 8l + b of the slot's weight set
+=================  ===================  ========================================================
+
+The engine starts a weight phase only when a FIFO slot is free, writes the
+slot's 32 words, and then commits the slot with its indices. ``pwc_outfifo``
+sends committed slots in order and frees a slot when its beat 31 is accepted.
+
+Read data appears after the clock edge that samples the read address. Both
+clocks of each register file are tied to ``clk`` and its write mask to all
+ones. An intake bank is written only while it is being filled and read only
+while it is full. ``pwc_seq`` never reads and writes the same working SRAM
+word in one cycle, and the FIFO writes only free slots and reads only
+committed ones, so no macro sees a read and a write of one word together.
+
+6 Clocks and resets
+===================
+
+The two clocks are asynchronous to each other. Their constraints are listed
+below.
+
+=========  ============================  ===============  ======================================
+Clock      Period                        Uncertainty      Domain
+=========  ============================  ===============  ======================================
+``clk``    943 ps (func), 10 ns (shift)  30 ps setup,     intake, norm, selector, engine, FIFO,
+                                         8 ps hold        core side of the crossings
+``hclk``   2.5 ns (func)                 60 ps setup,     AHB-Lite slave, registers, interrupt
+                                         8 ps hold
+=========  ============================  ===============  ======================================
+
+``rst_n`` is asserted asynchronously. It passes through ``pwc_rst_sync`` (two
+flops, asynchronous assertion, synchronous release) and then through two plain
+``clk`` flops without reset, whose output ``core_rst`` is a synchronous reset
+for all core flops. The two extra flops make both assertion and release
+synchronous, so the reset tree is timed like any other path. No flop other
+than the two in ``pwc_rst_sync`` has an asynchronous reset, because no ASAP7
+scan flop has one. ``hresetn`` arrives synchronous to ``hclk`` and resets the
+fabric flops directly, so the slave leaves reset on the same edge as the
+master.
+
+The configuration crosses to the core in a four-phase handshake with a
+holding register that has no reset. Each event class crosses back in its own
+four-phase handshake. The core's configuration-missing level is synchronized
+to ``hclk`` and makes the fabric resend the configuration after a core reset.
+What each reset alone does at the ports and registers is specified in
+Emersonite-PWC Interface, Section 7.
+
+7 Floorplan
+===========
+
+The outline is a 3:2 rectangle, wide east-west, sized for 54% starting
+utilization (Section 11.1). At the cell estimate the core is about 144 x 96 um.
+The outline is fixed at RTL freeze and then joins the sign-off limits.
+
+The macros follow the data flow from west to east. Each macro has its pins on
+one edge, on M4, and that edge faces the logic it serves. Their planned places
+are listed below.
+
+======================================  ===========  =========  ==================================================
+Macro                                   Orientation  Pins face  Place
+======================================  ===========  =========  ==================================================
+``u_intake_ram0``, ``u_intake_ram1``    MY           east       side by side, halfway up the west edge, with a
+                                                                channel of at least 6 um between them
+``u_work_ram0``, ``u_work_ram1``        MY           east       stacked west of the lane array, centre of the die
+``u_wfifo_ram``                         R0           west       east edge, centre
+======================================  ===========  =========  ==================================================
+
+The norm unit, selector and copy path sit between the intake SRAMs and the
+working SRAMs. The lanes, ``pwc_isqrt`` and ``pwc_pivot`` sit against the
+working SRAM pins, because read data must reach the lane registers in the read
+cycle. The register file and synchronizers sit under the north edge. The
+southwest corner stays free of macros for the clock entry, the reset
+synchronizer and the scan ports.
+
+Each interface sits on the edge from which its data flows, as the table shows.
+
+===========  =====  ============================================================
+Edge         Pins   Ports
+===========  =====  ============================================================
+west         67     ``s_axis_*``
+east         87     ``m_axis_*``
+north        89     ``h*``, ``irq``
+south        20     ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,
+                    ``scan_in[7:0]``, ``scan_out[7:0]``, all within 10 um of
+                    the southwest corner
+===========  =====  ============================================================
+
+Signals are routed on M1 to M7. M8 and M9 carry power only.
+
+8 Clock tree
+============
+
+The clock enters at the southwest corner. The tree is built from the ``clk``
+pin by the tree builder, with clock wires estimated on M5, so that gated and
+free branches are balanced together. Clock buffers and ``pwc_icg`` cells are
+LVT, because an RVT tree across the die comes to about 370 ps at SS. Insertion
+delay must be at most 350 ps and skew at most 80 ps at both SS and FF. Macro
+clock pins join the register tree after it is built. The port registers on
+each edge are placed and clocked near the mean arrival.
+
+Each unit that idles has a ``pwc_icg`` wrapper of the kit's LVT clock gate
+(``ICGx1_ASAP7_75t_L``), whose SE input is driven by ``scan_en``. In test mode
+``pwc_clk_mux`` feeds the fabric domain from ``clk``.
+
+9 Power grid and threshold voltage
+==================================
+
+The grid runs VDD and VSS rails on M1 and M2, straps on M5 and M6, and a mesh
+on M8 and M9. The M9 straps are the block's supply pins. M7 carries signals
+only. Each macro connects to the M5 straps over its M4 pins. Static IR drop
+must be at most 3% on each rail (Section 11.4).
+
+Flops are RVT. Logic is mapped to RVT and LVT, and SLVT is used only where the
+fixed loop needs it. After routing, cells with slack are swapped to RVT. The
+final netlist must hold at least 35% RVT and at most 25% SLVT by standard-cell
+count, not counting tap, fill and decap cells. The SLVT cap and the loop
+compete, so the Vt count is taken on each placed netlist.
+
+10 Test
+=======
+
+The block has full scan. Every flop except the two in ``pwc_rst_sync`` is a
+scan flop on one of eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``),
+stitched in placement order and balanced within 10%. The chains shift at
+100 MHz on ``clk`` with ``test_mode`` and ``scan_en`` at 1. ``test_mode``
+clocks the fabric domain from ``clk`` and bypasses the core reset
+synchronizer, so one clock pin shifts all flops. A script of the project
+shifts a pattern through each chain on the final netlist.
+
+11 Sizes and margins
+====================
+
+11.1 Area and outline
+---------------------
+
+Utilization is the standard-cell area of the scan-inserted netlist plus the
+macro area, over the core area. The macro area follows from the LEF sizes::
+
+   2 x 16.72 x 42.00 um  = 1404 um2   (intake)
+   3 x  8.36 x 33.60 um  =  843 um2   (working SRAMs and FIFO)
+   total                  = 2247 um2
+
+With about 5,200 um2 of cells at two lanes, 54% utilization needs about
+(5,200 + 2,250) / 0.54 = 13,800 um2. A 3:2 rectangle of that area is 144 x
+96 um (13,824 um2). The cell area is an estimate until first synthesis, and a
+third lane would enlarge it before the outline is fixed.
+
+11.2 Intake SRAM placement
+--------------------------
+
+Stacked on the west edge, the two intake SRAMs would take 2 x 42.00 um plus
+halos, 88 um of the 96 um height. That leaves 8 um for the 67 intake pins and
+the clock and scan corner. Side by side they take 42 um of height and about
+2 x 16.72 + 6 = 39.4 um of width, with a channel of at least 6 um between them
+for the intake wires and the pins of the western macro. Stacking remains an
+option only if the core at RTL freeze is at least 100 um high.
+
+11.3 SRAM read path
+-------------------
+
+Read data must reach the lane input registers (and, for the intake banks, the
+copy registers) in the cycle in which it is read. The budget is an estimate,
+because the macro models are typical only::
+
+   clock period                       943 ps
+   setup uncertainty                  -30 ps
+   clock-to-data 218 ps + 10% derate  -240 ps
+   left for wire, select and setup    673 ps
+
+Even with the full 80 ps skew against the path, about 590 ps remain. The
+address and enable setup of the macros is 50 ps, 55 ps with the derate
+(estimate).
+
+11.4 IR drop
+------------
+
+The static drop must be at most 3% on each rail, 21 mV of the 0.7 V typical
+supply at which it is analysed. The macros are budgeted at 1.8 mW for each
+256x64 macro and 1.4 mW for each 128x64 macro on top of their Liberty power::
+
+   2 x 1.8 mW + 3 x 1.4 mW = 7.8 mW   (about 11 mA at 0.7 V)
+
+The logic power comes from the power analysis with the activity of the
+sustained workload, which has not been run. The block's drop adds to the chip
+grid's drop up to the block's M9 pins, so the 3% is divided between the two
+levels. The planned share is 1.5% (10.5 mV) for the block grid and 1.5% for
+the chip grid. The supply connection and the division of the budget at the
+chip level are described in Emersonite-PWC Integration.
+
+11.5 Throughput
+---------------
+
+The requirement is one weight set every 512 core cycles, 483 ns at 1.06 GHz.
+The schedule takes 456 cycles (430 ns) at two lanes, a margin of 56 cycles (11%),
+and 414 cycles at three lanes (Section 4.3). The intake needs 256 beats for a
+PRG of 32 candidates and fewer at lower counts, so the lanes set the pace and
+the second intake bank absorbs the difference. The sustained-workload
+testbench run (test=workload) prints ``FIGURE cycles_per_prg N``, and the
+sign-off goal holds it to 512.

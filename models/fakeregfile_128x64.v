@@ -1,0 +1,43 @@
+// ============================================================================
+// fakeregfile_128x64.v     Simulation model of the 128x64 register file macro
+// ============================================================================
+
+module fakeregfile_128x64 (
+  rclk,
+  wclk,
+  ren_in,
+  raddr_in,
+  rdata_out,
+  wen_in,
+  waddr_in,
+  wdata_in,
+  wmask_in
+);
+
+  input  wire        rclk;
+  input  wire        wclk;
+  input  wire        ren_in;
+  input  wire [6:0]  raddr_in;
+  output reg  [63:0] rdata_out;
+  input  wire        wen_in;
+  input  wire [6:0]  waddr_in;
+  input  wire [63:0] wdata_in;
+  input  wire [63:0] wmask_in;
+
+  reg [63:0] mem [0:127];
+
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // With rclk and wclk on one clock, a read of the word being written
+  // returns the old word.
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= mem[raddr_in];
+    end
+  end
+
+endmodule

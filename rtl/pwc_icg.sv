@@ -1,0 +1,19 @@
+// ============================================================================
+// pwc_icg.sv               Integrated clock gate wrapper
+// ============================================================================
+
+module pwc_icg (
+  input  logic clk,
+  input  logic en,
+  input  logic scan_en,
+  output logic gclk
+);
+
+  ICGx1_ASAP7_75t_L u_cell (
+    .CLK  (clk),
+    .ENA  (en),
+    .SE   (scan_en),
+    .GCLK (gclk)
+  );
+
+endmodule

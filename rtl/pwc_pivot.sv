@@ -1,0 +1,182 @@
+// ============================================================================
+// pwc_pivot.sv             Pivot column, Q2 block and lane operands
+// ============================================================================
+
+module pwc_pivot #(
+  parameter int LANES = 2
+) (
+  input  logic                clk,
+
+  // lane sum and coefficients
+  input  logic [80*LANES-1:0] lane_acc,
+  output logic [35:0]         norm,
+  input  logic                coeff_load,
+  input  logic [1:0]          coeff_column,
+
+  // scaling pass write-back
+  input  logic                pivot_write,
+  input  logic [3:0]          pivot_pair,
+  input  logic [1:0]          pivot_column,
+  input  logic [63:0]         pivot_word,
+
+  // lane operands
+  input  logic [2*LANES-1:0]  operand_source,
+  input  logic [5*LANES-1:0]  operand_index,
+  input  logic [1:0]          operand_column,
+  input  logic [17:0]         root,
+  output logic [36*LANES-1:0] operand_b,
+  output logic [32*LANES-1:0] operand_p
+);
+
+  // --------------------------------------------------------------------------
+  // Operand sources and helpers
+  // --------------------------------------------------------------------------
+
+  localparam logic [1:0] SOURCE_PIVOT = 2'd0;
+  localparam logic [1:0] SOURCE_COEFF = 2'd1;
+  localparam logic [1:0] SOURCE_ROOT  = 2'd2;
+  localparam logic [1:0] SOURCE_Q2    = 2'd3;
+
+  localparam int SUM_LANES = LANES < 2 ? LANES : 2;
+
+  function automatic logic [35:0] widen(input logic [31:0] element);
+    return {{2{element[31]}}, element[31:16], {2{element[15]}}, element[15:0]};
+  endfunction
+
+  // r = sat(rnd(acc, 16), 18)
+  function automatic logic [17:0] coefficient(input logic [39:0] sum);
+    logic [23:0] rounded;
+    rounded = 24'(40'($signed(sum + 40'd32768) >>> 16));
+    if (rounded[23] && !(&rounded[22:17])) begin
+      return 18'h20000;
+    end
+    if (!rounded[23] && (|rounded[22:17])) begin
+      return 18'h1FFFF;
+    end
+    return rounded[17:0];
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Lane sum and projection coefficients
+  // --------------------------------------------------------------------------
+
+  // Only lanes 0 and 1 run column passes. A third lane works in the weight
+  // phase alone, so its accumulator stays out of the sum.
+  logic [39:0]      total_re;
+  logic [39:0]      total_im;
+  logic [39:0]      sum_re;
+  logic [39:0]      sum_im;
+  logic [2:0][35:0] coeff;
+
+  always_comb begin
+    total_re = '0;
+    total_im = '0;
+    for (int lane = 0; lane < SUM_LANES; lane++) begin
+      total_re = total_re + lane_acc[80*lane +: 40];
+      total_im = total_im + lane_acc[80*lane+40 +: 40];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sum_re <= total_re;
+    sum_im <= total_im;
+  end
+
+  assign norm = sum_re[35:0];
+
+  // Coefficient r_jk is kept per column k = 1..3.
+  always_ff @(posedge clk) begin
+    if (coeff_load) begin
+      coeff[coeff_column - 2'd1] <= {coefficient(sum_im), coefficient(sum_re)};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Pivot column q_j and the stored Q2 entries
+  // --------------------------------------------------------------------------
+
+  // Q2[l][k] is zero for l > k. Entries of columns 0 to 2 are kept when
+  // their scaling pass writes rows 16 to 18; column 3 stays in the pivot.
+  logic [19:0][31:0] pivot;
+  logic [5:0][31:0]  q2;
+
+  always_ff @(posedge clk) begin
+    if (pivot_write) begin
+      pivot[2*pivot_pair]     <= pivot_word[31:0];
+      pivot[2*pivot_pair + 1] <= pivot_word[63:32];
+    end
+  end
+
+  // q2 holds Q2[0][0], Q2[0][1], Q2[1][1], Q2[0][2], Q2[1][2], Q2[2][2]
+  always_ff @(posedge clk) begin
+    if (pivot_write && pivot_pair == 4'd8) begin
+      case (pivot_column)
+        2'd0: q2[0] <= pivot_word[31:0];
+        2'd1: begin
+          q2[1] <= pivot_word[31:0];
+          q2[2] <= pivot_word[63:32];
+        end
+        2'd2: begin
+          q2[3] <= pivot_word[31:0];
+          q2[4] <= pivot_word[63:32];
+        end
+        default: ;
+      endcase
+    end
+    if (pivot_write && pivot_pair == 4'd9 && pivot_column == 2'd2) begin
+      q2[5] <= pivot_word[31:0];
+    end
+  end
+
+  function automatic logic [31:0] q2_entry(input logic [1:0] layer, input logic [1:0] column);
+    case ({layer, column})
+      4'b00_00: return q2[0];
+      4'b00_01: return q2[1];
+      4'b01_01: return q2[2];
+      4'b00_10: return q2[3];
+      4'b01_10: return q2[4];
+      4'b10_10: return q2[5];
+      4'b00_11: return pivot[16];
+      4'b01_11: return pivot[17];
+      4'b10_11: return pivot[18];
+      4'b11_11: return pivot[19];
+      default:  return 32'd0;
+    endcase
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Operands per lane
+  // --------------------------------------------------------------------------
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_operand
+    logic [1:0]  source;
+    logic [4:0]  index;
+    logic [4:0]  row;
+    logic [31:0] element;
+
+    assign source = operand_source[2*lane +: 2];
+    assign index  = operand_index[5*lane +: 5];
+
+    // Lanes 0 and 1 only ever see the even or the odd rows.
+    if (LANES == 1) begin : g_any_row
+      assign row = index;
+    end
+    else begin : g_own_rows
+      assign row = {index[4:1], 1'(lane)};
+    end
+
+    assign element = pivot[row];
+
+    always_comb begin
+      case (source)
+        SOURCE_PIVOT: operand_b[36*lane +: 36] = widen(element);
+        SOURCE_COEFF: operand_b[36*lane +: 36] = coeff[operand_column - 2'd1];
+        SOURCE_ROOT:  operand_b[36*lane +: 36] = {18'd0, root};
+        SOURCE_Q2:    operand_b[36*lane +: 36] = widen(q2_entry(index[3:2], index[1:0]));
+      endcase
+    end
+
+    assign operand_p[32*lane +: 32] = element;
+  end
+
+endmodule
