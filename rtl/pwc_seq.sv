@@ -249,8 +249,11 @@ module pwc_seq #(
 
   always_comb begin
     copy_alpha_word = '0;
-    if (copy_count[0] == copy_column[1]) begin
-      copy_alpha_word[32*copy_column[0] +: 16] = copy_alpha;
+    if (copy_count[0] == copy_column[1] && copy_column[0]) begin
+      copy_alpha_word[47:32] = copy_alpha;
+    end
+    if (copy_count[0] == copy_column[1] && !copy_column[0]) begin
+      copy_alpha_word[15:0] = copy_alpha;
     end
   end
 
@@ -290,7 +293,7 @@ module pwc_seq #(
   // intake SRAMs sit at the far edge from the working SRAMs.
   always_ff @(posedge clk) begin
     copy_alpha1      <= copy_count[5];
-    copy_word1       <= 7'(copy_column * 4'd10) + 7'(copy_offset);
+    copy_word1       <= 7'(copy_column) * 7'd10 + 7'(copy_offset);
     copy_alpha_word1 <= copy_alpha_word;
     copy_word2       <= copy_word1;
     copy_data2       <= copy_alpha1 ? copy_alpha_word1 : (copy_bank ? intake_rdata1 : intake_rdata0);
@@ -519,7 +522,7 @@ module pwc_seq #(
       row_half  = LANES == 1 ? pass_slot[0] : 1'b0;
       half_next = row_half;
       read      = 1'b1;
-      read_word = 7'(pass_column * 4'd10) + 7'(pair);
+      read_word = 7'(pass_column) * 7'd10 + 7'(pair);
       writes    = pass_op == OP_SCALE || pass_op == OP_UPDATE;
       for (int lane = 0; lane < LANES; lane++) begin
         if (lane < 2) begin
@@ -546,7 +549,7 @@ module pwc_seq #(
     if (slot_issue && weight_pass && LANES == 1) begin
       {layer, row_half, column} = weight_one(pass_slot);
       read             = 1'b1;
-      read_word        = 7'(column * 4'd10) + 7'(weight_pair);
+      read_word        = 7'(column) * 7'd10 + 7'(weight_pair);
       half_next        = row_half;
       op_next[0]       = OP_WEIGHT;
       first_next[0]    = column == layer;
@@ -562,7 +565,7 @@ module pwc_seq #(
     if (slot_issue && weight_pass && LANES == 2) begin
       {layer, column} = weight_two(pass_slot);
       read            = 1'b1;
-      read_word       = 7'(column * 4'd10) + 7'(weight_pair);
+      read_word       = 7'(column) * 7'd10 + 7'(weight_pair);
       for (int lane = 0; lane < LANES; lane++) begin
         op_next[lane]     = OP_WEIGHT;
         first_next[lane]  = column == layer;
@@ -579,7 +582,7 @@ module pwc_seq #(
       if (weight_pair != 4'd8) begin
         {layer, column} = weight_two(pass_slot);
         read            = 1'b1;
-        read_word       = 7'(column * 4'd10) + 7'(weight_pair);
+        read_word       = 7'(column) * 7'd10 + 7'(weight_pair);
         for (int lane = 0; lane < 2; lane++) begin
           op_next[lane]     = OP_WEIGHT;
           first_next[lane]  = column == layer;
