@@ -96,6 +96,17 @@ def norm_preserving_copies(user):
             [(-re, im) for re, im in reversed(user)]]
 
 
+def scale_overshoot_levels(alpha):
+    # Levels x for which a column holding only x and alpha scales below -1.0
+    # before saturation, because the inverse square root rounds up slightly
+    levels = []
+    for x in range(-FULL_SCALE + 1, -FULL_SCALE // 2):
+        r, s = model.isqrt(x * x + alpha * alpha)
+        if model.rnd(x * r, 19 - s) < -FULL_SCALE:
+            levels.append(x)
+    return levels
+
+
 # =============================================================================
 # Cases
 # =============================================================================
@@ -208,6 +219,16 @@ def case_extremes():
     # Full scale at the largest alpha
     records.append(good([full_scale_user(rng) for _ in range(4)],
                         model.ALPHA_MAX, reciprocal(model.ALPHA_MAX)))
+
+    # Scaled pivots that saturate at -1.0, one per lane and part. The users
+    # are orthogonal, so every column keeps its single element through the
+    # updates. An imaginary row holds -Q, hence the sign flip.
+    levels = scale_overshoot_levels(minimum)
+    users = [zero_user() for _ in range(4)]
+    for k, (port, imaginary) in enumerate(((1, False), (3, True), (4, False), (14, True))):
+        level = levels[k * (len(levels) - 1) // 3]
+        users[k][port] = (0, -level) if imaginary else (level, 0)
+    records.append(good(users, minimum, reciprocal(minimum)))
     return records
 
 

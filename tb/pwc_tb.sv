@@ -234,6 +234,7 @@ module pwc_tb;
   int          items_started;
   int          items_done;
   int          in_beats;
+  int          last_in_cycle;
   int          in_mode;
   int          in_gap;
   int          intake_blocked;
@@ -251,6 +252,7 @@ module pwc_tb;
   int          prgs_dropped;
   int          last_matched;
   int          last_tlast_cycle;
+  int          first_out_cycle;
   int          tlast_cycles[$];
   int          out_mode;
   int          out_gap;
@@ -348,7 +350,7 @@ module pwc_tb;
       "counts":       return 8000;
       "extremes":     return 10000;
       "regs":         return 12000;
-      "core_reset":   return 22000;
+      "core_reset":   return 90000;
       "fabric_reset": return 22000;
       "framing":      return 20000;
       "backpressure": return 18000;
@@ -569,6 +571,7 @@ module pwc_tb;
       return;
     end
     head = sb_queue[0];
+    if (sb_beat == 0) first_out_cycle = core_cycle;
     sb_main_ok &= beat_matches(head.prg, sb_beat);
     sb_alt_ok  &= head.alternative >= 0 && beat_matches(head.alternative, sb_beat);
     if (!sb_main_ok && !sb_alt_ok) begin
@@ -613,6 +616,7 @@ module pwc_tb;
     end
     drv_beat++;
     if (drv_beat == drv_item.beats) begin
+      if (drv_item.last) last_in_cycle = core_cycle;
       if (drv_item.expect_output && drv_start_epoch == core_epoch)
         sb_queue.push_back('{drv_item.prg, drv_item.alternative});
       items_done++;
@@ -1174,6 +1178,18 @@ module pwc_tb;
     core_reset_release();
   endtask
 
+  // rst_n low for 0.5 ns, inside one clk cycle
+  task automatic core_reset_pulse(input bit flush);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    if (flush) drv_flush = 1'b1;
+    rst_n = 1'b0;
+    #0.5;
+    first_accept_time = -1.0;
+    release_time      = $realtime;
+    rst_n             = 1'b1;
+  endtask
+
   // The automatic transfer must reopen the intake soon after the release.
   task automatic check_reopen(input string what);
     real limit;
@@ -1240,6 +1256,7 @@ module pwc_tb;
     items_started     = 0;
     items_done        = 0;
     in_beats          = 0;
+    last_in_cycle     = 0;
     in_mode           = VALID_ALWAYS;
     in_gap            = 0;
     intake_blocked    = 0;
@@ -1254,6 +1271,7 @@ module pwc_tb;
     prgs_dropped      = 0;
     last_matched      = -1;
     last_tlast_cycle  = 0;
+    first_out_cycle   = 0;
     out_mode          = READY_ALWAYS;
     out_gap           = 0;
     next_out_ready    = 1'b1;
@@ -1703,6 +1721,7 @@ module pwc_tb;
     logic [31:0] count;
     int          fresh;
     int          lower;
+    int          latency;
     resets  = case_prgs("resets");
     configs = case_prgs("config");
     if (resets.size() < 4) fail("resets holds fewer than 4 PRGs");
@@ -1754,17 +1773,29 @@ module pwc_tb;
       @(clk_sample);
       if (items_done == items_pushed) fail("traffic ended before the pulse");
     end
-    @(posedge clk);
-    #(period_ns * 0.3);
-    drv_flush = 1'b1;
-    rst_n = 1'b0;
-    #0.5;
-    first_accept_time = -1.0;
-    release_time      = $realtime;
-    rst_n             = 1'b1;
+    core_reset_pulse(1'b1);
     foreach (resets[k]) push_prg(resets[k]);
     check_reopen("0.5 ns reset pulse");
     wait_drained(resets.size() * 2 * 1000 + 4000, "traffic after the resets");
+
+    // Short pulses are swept over the end of a weight phase, where the
+    // engine commits the FIFO slot. A lone PRG locates that point by its
+    // latency from tlast to the first weight beat. No weight beat may follow
+    // a pulse until the next PRG, which must come out exact.
+    run_plan('{resets[0]});
+    wait_drained(3000, "latency probe");
+    latency = first_out_cycle - last_in_cycle;
+    $display("core_reset: first weight beat %0d cycles after tlast", latency);
+    for (int lead = 2; lead <= 24; lead++) begin
+      push_prg(resets[1 + lead % 2]);
+      wait_items(items_pushed, 2000, $sformatf("PRG before the pulse at lead %0d", lead));
+      while (core_cycle < last_in_cycle + latency - lead) @(clk_sample);
+      core_reset_pulse(1'b0);
+      wait_core(10);
+      push_prg(resets[3]);
+      check_reopen($sformatf("pulse at lead %0d", lead));
+      wait_drained(3000, $sformatf("PRG after the pulse at lead %0d", lead));
+    end
 
     // dropped PRGs are not counted, and at most those in flight are lost
     wait_core(200);
