@@ -1,0 +1,114 @@
+# ============================================================================
+# settings.mk              Flow settings by stage
+# ============================================================================
+
+export DESIGN         := pwc
+export FLOW_HOME      ?= /opt/orfs/flow
+export PLATFORM_DIR   := $(FLOW_HOME)/platforms/asap7
+export OUT            := build/pwc
+export THREADS        := 4
+
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+# Timing is at the slow corner (SS, 0.63 V, 100 C) in the RVT and LVT
+# flavours. SLVT joins only if the fixed loop needs it.
+export FLOW_VT        := R L
+export CORNER         := SS
+
+vt_name = $(patsubst SL,SLVT,$(patsubst L,LVT,$(patsubst R,RVT,$(1))))
+corner_libs = $(foreach vt,$(2),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(call vt_name,$(vt))_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(call vt_name,$(vt))_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(call vt_name,$(vt))_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(call vt_name,$(vt))_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(call vt_name,$(vt))_$(1)_nldm_220123.lib)
+
+export MACROS         := fakeram_256x64 fakeregfile_128x64
+export MACRO_LIBS     := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+export MACRO_LEFS     := $(foreach m,$(MACROS),$(LEF_DIR)/$(m).lef)
+export LIB_FILES      := $(call corner_libs,$(CORNER),$(FLOW_VT)) $(MACRO_LIBS)
+export TECH_LEF       := $(LEF_DIR)/asap7_tech_1x_201209.lef
+export CELL_LEFS      := $(foreach vt,$(FLOW_VT),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export SET_RC_TCL     := $(PLATFORM_DIR)/setRC.tcl
+export MAKE_TRACKS    := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# The smallest drive strengths crowd the pin tracks. Flops stay RVT, and
+# scan flops and clock gates come only from the scan swap and the wrappers.
+export DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFF*_ASAP7_75t_L SDF*_ASAP7_75t_L SDFL*
+
+COMMON_SETTINGS := DESIGN THREADS LIB_FILES TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE SET_RC_TCL
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# DFFHQx4 has no scan twin, so flops map to DFFHQN only.
+export RTL_FILES      := $(sort $(wildcard rtl/*.sv))
+export SYNTH_PERIOD   := 943
+export SYNTH_VT       := R L
+export SYNTH_LIBS     := $(call corner_libs,$(CORNER),$(SYNTH_VT))
+export DFF_LIB        := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_$(CORNER)_nldm_220123.lib
+export SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+export ABC_DRIVER     := BUFx2_ASAP7_75t_R
+export ABC_LOAD       := 3.9
+export TIE_HI         := TIEHIx1_ASAP7_75t_R H
+export TIE_LO         := TIELOx1_ASAP7_75t_R L
+export PASS_BUFFER    := BUFx2_ASAP7_75t_R A Y
+
+SYNTH_SETTINGS := DESIGN RTL_FILES SYNTH_PERIOD SYNTH_LIBS DFF_LIB MACRO_LIBS SYNTH_DONT_USE \
+  ABC_DRIVER ABC_LOAD TIE_HI TIE_LO PASS_BUFFER
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The die follows the netlist until RTL freeze, when DIE_AREA is fixed.
+export DIE_AREA       :=
+export CORE_UTIL      := 54
+export ASPECT         := 1.5
+export CORE_MARGIN    := 1.08
+export SITE           := asap7sc7p5t
+export MACRO_HALO     := 2.0
+export INTAKE_GAP     := 8.0
+export WORK_GAP       := 4.32
+export WORK_EAST      := 0.45
+export SW_FREE        := 20.0
+export CORNER_PINS    := 10.0
+export TAP_CELL       := TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE   := 25
+export PIN_LAYER_H    := M4
+export PIN_LAYER_V    := M5
+export SIGNAL_LAYERS  := M2-M7
+export CLOCK_LAYERS   := M4-M7
+
+FLOORPLAN_SETTINGS := DIE_AREA CORE_UTIL ASPECT CORE_MARGIN SITE MACRO_HALO INTAKE_GAP WORK_GAP \
+  WORK_EAST CORNER_PINS TAP_CELL TAP_DISTANCE PIN_LAYER_H PIN_LAYER_V SIGNAL_LAYERS CLOCK_LAYERS MAKE_TRACKS
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+export RAIL_PITCH     := 0.54
+export M5_PITCH       := 5.4
+export M6_PITCH       := 5.4
+export MESH_WIDTH     := 1.6
+export MESH_PITCH     := 21.6
+
+PDN_SETTINGS := MACROS MACRO_HALO RAIL_PITCH M5_PITCH M6_PITCH MESH_WIDTH MESH_PITCH
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY  := 0.62
+export SCAN_EN_FANOUT := 24
+export SCAN_EN_BUFFER := BUFx4f_ASAP7_75t_R
+export SCAN_CHAINS    := 8
+export SETUP_MARGIN   := 0
+
+PLACE_SETTINGS := PLACE_DENSITY SCAN_EN_FANOUT SCAN_EN_BUFFER SCAN_CHAINS SETUP_MARGIN TIE_HI TIE_LO
