@@ -22,7 +22,13 @@ foreach lib $::env(SYNTH_LIBS) {
 # macros stay black boxes.
 read_liberty -overwrite -setattr liberty_cell -lib {*}$::env(SYNTH_LIBS) {*}$::env(MACRO_LIBS)
 
-read_slang --top $::env(DESIGN) --ignore-assertions {*}$::env(RTL_FILES)
+# LANES from the environment overrides the RTL default, for cell counts of
+# the other lane counts only.
+set parameters {}
+if {[info exists ::env(LANES)] && $::env(LANES) ne ""} {
+  lappend parameters -G LANES=$::env(LANES)
+}
+read_slang --top $::env(DESIGN) --ignore-assertions {*}$parameters {*}$::env(RTL_FILES)
 hierarchy -check -top $::env(DESIGN)
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,23 @@
+..
+   ============================================================================
+   runs.rst    Table of layout and sign-off runs
+   ============================================================================
+
+==========
+Runs
+==========
+
+Each row is one run of the flow or of the sign-off command that decided
+something. Slack is at SS in ps, hold at FF in ps, and area is the
+standard-cell and macro area of the database reached. A dash marks a figure
+that the run did not produce.
+
+=====  ========  ==================  ========  ========  ======  =========  =====  ===========  ============================
+Run    Commit    Stage reached       WNS       TNS       Hold    Overflow   DRC    Area (um2)   Record
+=====  ========  ==================  ========  ========  ======  =========  =====  ===========  ============================
+r01    afc8cce   synthesis, LANES    \-        \-        \-      \-         \-     8,236        r01_lane_count.rst
+                 1, 2 and 3
+r02    afc8cce   detailed placement  -1.13     -1.13     \-      \-         \-     8,938        r02_first_placement.rst
+r03    5f6bd95   bench, mutants,     \-        \-        \-      \-         \-     \-           r03_function_signoff.rst
+                 coverage
+=====  ========  ==================  ========  ========  ======  =========  =====  ===========  ============================
