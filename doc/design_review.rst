@@ -29,8 +29,9 @@ the plan and the requirements and ran nothing.
        path from the read of that column's last element to the write of its
        first normalized element came to 22 cycles, over the 20-cycle limit.
      - high
-     - Every column gets its own norm pass, which adds 30 cycles per PRG
-       (456 in all).
+     - Every column gets its own norm pass. The plan put the cost at 30
+       cycles per PRG (456 in all). The built loop is 18 cycles and the
+       schedule 313.
      - RTL assertion in ``pwc_seq``, active in all bench runs
    * - R2
      - With alpha 0.25, reciprocal 4.0 and four users on orthogonal Hadamard
@@ -121,9 +122,11 @@ the plan and the requirements and ran nothing.
        stay at 10 cycles with two or three lanes, and the 380 cycles first
        planned at three lanes could not be reached.
      - medium
-     - The specification gives 414 cycles at three lanes, gained in the weight phase
-       only, and ``LANES`` is chosen between 2 and 3 by the cell count.
-     - ``FIGURE cycles_per_prg`` from test=workload
+     - The specification gives the built schedule for each ``LANES`` (613,
+       313 and 295 cycles), and ``LANES`` is chosen between 2 and 3 by the
+       cell count. It stays at 2.
+     - ``FIGURE cycles_per_prg`` from test=workload, cell count at first
+       synthesis
    * - S1
      - The projection coefficient had no stated format. With user A at 0.5 on
        all 16 ports, user B at 0.5 on 14 ports and -0.5 on two, and a small
@@ -177,5 +180,21 @@ the plan and the requirements and ran nothing.
 ========
 
 All fixes are part of Emersonite-PWC Specification and Emersonite-PWC
-Interface. None of the covering tests and runs has been made
-yet.
+Interface. The testbench passes all twelve runs under the sign-off command,
+with 99.52% of lines and 98.99% of branches covered, and the mutant runs catch
+27 of 30 mutants and 19 of 20 control mutants (r03). The state of each
+covering check is given below.
+
+========  =====================================  ========================================
+Finding   Check                                  Status
+========  =====================================  ========================================
+R1        loop assertion in ``pwc_seq``          active in all twelve bench runs, never
+                                                 failed (r03)
+R2 to R8  bench runs in the table above          pass (r03)
+S1 to S5  bench runs in the table above          pass (r03)
+S5        static timing of the reset tree        met at placement with ideal clocks (r02)
+R11       floorplan check in CI                  passes (r02)
+R11       global-route overflow                  not run yet
+R12       ``FIGURE cycles_per_prg``, cell count  313 cycles (r03), ``LANES`` = 2 (r01)
+R9, R10   clock tree report at SS and FF         waiting for the clock tree
+========  =====================================  ========================================

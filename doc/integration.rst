@@ -10,18 +10,20 @@ Emersonite-PWC Integration
 1 Block
 =======
 
-Emersonite-PWC is a flat ASAP7 hard macro, level name ``pwc``, with a planned
-core of about 144 x 96 um (Emersonite-PWC Specification, Section 11.1). The
-chip carries two instances, and each serves two 100 MHz carriers. The instances
-share no logic. Each has its own clock and reset pins, AHB-Lite select and
-interrupt. Nothing has been built yet, so all views and figures below are
-planned.
+Emersonite-PWC is a flat ASAP7 hard macro, level name ``pwc``. At first
+placement the die is 157.626 x 105.030 um with a core of 155.466 x 102.870 um
+(run r02, Emersonite-PWC Specification, Section 11.1). The outline follows the
+netlist until RTL freeze and is fixed then. The chip carries two instances,
+and each serves two 100 MHz carriers. The instances share no logic. Each has
+its own clock and reset pins, AHB-Lite select and interrupt. The flow has
+been run through detailed placement. The clock tree, routing and the views
+below have not been produced, so they remain planned.
 
 2 Views
 =======
 
 The views below are to be built by the project's Makefile from a clean
-checkout. None has been produced yet.
+checkout (planned). None has been produced yet.
 
 ==================  ===========================================================
 View                Content
@@ -45,7 +47,9 @@ ports themselves are specified in Emersonite-PWC Interface, Section 1.
 ===========  =====  ===========================================================
 Edge         Pins   Ports
 ===========  =====  ===========================================================
-west         67     ``s_axis_*``, facing the channel estimator
+west         67     ``s_axis_*``, facing the channel estimator, above the
+                    intake SRAMs (the upper 28 um of the edge at first
+                    placement)
 east         87     ``m_axis_*``
 north        89     ``h*``, ``irq``
 south        20     ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,
@@ -53,8 +57,8 @@ south        20     ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,
                     southwest corner
 ===========  =====  ===========================================================
 
-The block's signals use M1 to M7, and its power mesh takes M8 and M9, so chip
-signals are routed around the block. The port budgets assume that the channel
+The block's signals are routed on M2 to M7, within the limit of M7, and its
+power mesh takes M8 and M9, so chip signals are routed around the block. The port budgets assume that the channel
 estimator abuts the west edge and that the chip clock spine taps the
 southwest corner. An instance may be placed in any orientation that keeps
 these two relations.
@@ -68,8 +72,9 @@ The chip must deliver the clocks and resets below.
 Pin            Requirement
 =============  ================================================================
 ``clk``        1.06 GHz (943 ps) from the clock spine at the southwest corner,
-               100 MHz in scan shift. The block's own tree adds at most
-               350 ps of insertion delay, given in its Liberty.
+               100 MHz in scan shift. The block's own tree is to add at
+               most 350 ps of insertion delay, given in its Liberty (planned,
+               the tree has not been built).
 ``hclk``       400 MHz from the AHB-Lite fabric. It needs no phase relation to
                ``clk``.
 ``rst_n``      Active low. It may be asserted and released at any time,
@@ -80,23 +85,24 @@ Pin            Requirement
                ``hclk`` must run while it is low.
 =============  ================================================================
 
-The I/O budgets at the block pins are an input delay of 425 ps on the intake,
-an output delay of 380 ps on the weight output, and 1.25 ns in and out on the
-AHB-Lite port and ``irq``. The chip's paths to and from the pins must fit
-within these.
+The I/O budgets at the block pins are 425 ps in and out on the intake, 380 ps
+in and out on the weight output, and 1.25 ns in and out on the AHB-Lite port
+and ``irq``. The chip's paths to and from the pins must fit within these. The
+weight outputs come straight from flops (Emersonite-PWC Interface, Section
+3).
 
 5 Power
 =======
 
 The supply pins VDD and VSS are the block's M9 straps. The chip grid must
-connect to all of them. The block is signed off with its own static
-drop, from its M9 pins to its cells, against the limit of 3% per rail of the
-0.7 V typical supply. That drop adds to the drop of the chip grid up to the
-block's pins, so the 3% is divided between the two levels. The planned
-split is 1.5% (10.5 mV) for the block and 1.5% for the chip grid, and the
-chip's IR analysis must use the block's current map at the pins. The block's
-power includes 1.8 mW for each of its two 256x64 SRAM macros and 1.4 mW for
-each of its three 128x64 macros.
+connect to all of them. The block is held to a static drop of at most 3% per
+rail of the 0.7 V typical supply, from its own M9 pins to its cells. The drop
+of the chip grid up to those pins adds to the block's own, so chip
+integration must add it on top when it checks the chip. The limit is shared
+out between the levels by chip integration, which owns the split. The
+block's power includes 1.8 mW for each of its two 256x64 SRAM macros and
+1.4 mW for each of its three 128x64 macros. The power and IR analysis of the
+block have not been run, so no current figure is available yet.
 
 6 Test
 ======
@@ -106,7 +112,11 @@ in functional operation and 1 for scan, where it clocks the fabric domain
 from ``clk`` and bypasses the core reset synchronizer. ``scan_en`` is 0 in
 functional operation and enables shifting in test. The block has eight scan
 chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, balanced within 10%, which
-shift at 100 MHz on ``clk``. In functional operation ``scan_in`` may be tied to
+shift at 100 MHz on ``clk``. At first placement the chains hold 611 to 612
+flops each (r02). Every scan flop inverts the data shifted through it, so a
+chain of odd length delivers its pattern inverted, and the chip's test
+program must allow for each chain's parity. The chain lengths are fixed only
+with the final netlist. In functional operation ``scan_in`` may be tied to
 any value and ``scan_out`` left unconnected.
 
 7 Two instances

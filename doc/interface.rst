@@ -123,6 +123,10 @@ Bits        Content
 [19:15]     index of the layer 3 user
 ==========  ======================================
 
+``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast`` and ``m_axis_tuser``
+come straight from the output register of the FIFO. Of the FIFO RAM's inputs,
+``m_axis_tready`` drives only the read enable, never the read address.
+
 Weight sets leave in the order of their PRGs. The output FIFO holds four sets.
 While the sink holds ``m_axis_tready`` low, the FIFO fills, the engine then
 waits for a free slot, and the intake banks fill until ``s_axis_tready`` goes
@@ -199,11 +203,12 @@ about two ``hclk`` cycles earlier. It is not defined in the first three
 A write of 1 to CTRL.COMMIT copies COUNT, ALPHA and RECIP into the committed
 set at the end of its data phase and requests a transfer. The committed set is
 held in fabric flops and is reset to the register reset values. A transfer
-loads the committed set into a holding register, which has no reset and loads
-only while no transfer is in flight, and then passes it to the core in a
-four-phase request and acknowledge handshake. The core captures the whole set
-on the synchronized rising edge of the request and uses it for the PRGs
-whose first beat it accepts afterwards.
+loads the committed set into a holding register, which has no reset, and then
+passes it to the core in a four-phase request and acknowledge handshake. The
+holding register loads only when a transfer starts, once the previous request
+has been low for at least two ``hclk`` cycles and its acknowledge has
+returned. The core captures the whole set on the synchronized rising edge of
+the request and uses it for the PRGs whose first beat it accepts afterwards.
 
 A COMMIT while a transfer is in flight sets COMMIT_PENDING. Further commits
 in that time merge with it. When the transfer in flight completes, a new one
@@ -220,7 +225,8 @@ XFER_BUSY or COMMIT_PENDING set until the handshake has returned to idle. Once
 a STATUS read after a COMMIT shows both bits at 0, and no fabric reset came in
 between, the core holds the set of that COMMIT or of a later one, and the PRGs
 whose first beat is sent after that read use it. With both domains out of reset
-a transfer completes within 16 ``hclk`` cycles (planned bound).
+a transfer completes within 16 ``hclk`` cycles (design bound, not measured
+by a test).
 
 6.2 Events and interrupt
 ------------------------
@@ -237,10 +243,11 @@ CONFIG_ERROR   a write to COUNT, ALPHA or RECIP is out of range (Section 5)
 =============  =================================================================  ============
 
 PRG_DONE and FRAME_ERROR cross from the core, each in its own four-phase
-handshake behind a small saturating counter of pending events. An event reaches
-IRQ_STATUS within 16 ``hclk`` cycles (planned bound). The counter holds
-PRG_DONE events that arrive during a handshake, and they are at least 32
-``clk`` cycles apart, so without a reset PRG_COUNT counts all completed PRGs.
+handshake behind a small saturating counter of pending events. An event
+reaches IRQ_STATUS within 16 ``hclk`` cycles (design bound, not measured by a
+test). The counter holds PRG_DONE events that arrive during a handshake, and
+they are at least 32 ``clk`` cycles apart, so without a reset PRG_COUNT counts
+all completed PRGs.
 FRAME_ERROR events that come faster than the handshake may merge, and the bit
 shows only that at least one occurred. CONFIG_ERROR is set on the edge that
 ends the write's data phase.
@@ -277,8 +284,10 @@ The effect of each reset alone on every port and register is given below.
    * - ``s_axis_tready``
      - Low within four ``clk`` cycles and during the reset. The PRG in
        progress is dropped, and the first beat after the reset starts a new
-       PRG. High again once the automatic transfer is captured, within 16
-       ``hclk`` cycles of ``rst_n`` rising (planned bound).
+       PRG. High again once the automatic transfer is captured. The
+       testbench requires this within 16 ``hclk`` cycles plus 6 ``clk``
+       cycles of ``rst_n`` rising and measured 7.3 to 12.4 ns in
+       test=core_reset (r03).
      - Unaffected.
    * - ``m_axis_tvalid``, ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tuser``
      - ``m_axis_tvalid`` low within four ``clk`` cycles and during the reset.
@@ -404,21 +413,27 @@ Specification, Section 10.
 10 Throughput and latency
 =========================
 
-The figures below are planned and have not been measured. They assume
-``m_axis_tready`` high and the configuration unchanged.
+The figures below were measured with ``m_axis_tready`` held high and the
+configuration unchanged, except where a figure is marked as derived. Runs
+r01 and r03 are recorded in ``runs/``.
 
-=================================================  ===================================
-Figure                                             Planned
-=================================================  ===================================
-engine cycles per PRG, ``LANES`` = 2               456 (limit 512)
-engine cycles per PRG, ``LANES`` = 3               414
-weight sets per second, ``LANES`` = 2              2.32 million
-intake beats per PRG                               8N, at most one per ``clk`` cycle
-latency, accepted ``s_axis_tlast`` to accepted     about 540 ``clk`` cycles (510 ns)
-``m_axis_tlast``, engine idle
-=================================================  ===================================
+===========================================  ==================  ========================================
+Figure                                       Value               Source
+===========================================  ==================  ========================================
+cycles per PRG, ``LANES`` = 2, sustained     313 (limit 512)     ``FIGURE cycles_per_prg``, test=workload
+                                                                 (r03)
+cycles per PRG, ``LANES`` = 1 and 3          613 and 295         engine-level runs (r01)
+weight sets per second, ``LANES`` = 2        3.39 million        derived from 313 cycles at 1.06 GHz
+intake beats per PRG                         8N                  Section 2, at most one per ``clk`` cycle
+accepted ``s_axis_tlast`` to first accepted  374 ``clk`` cycles  test=core_reset, a lone PRG with the
+weight beat                                  (353 ns)            engine idle (r03)
+accepted ``s_axis_tlast`` to accepted        405 ``clk`` cycles  derived, 31 further beats back to back
+``m_axis_tlast``
+===========================================  ==================  ========================================
 
-The latency is the bank hand-over, the copy of about 40 words, the 456 engine
-cycles, the FIFO commit and read, and the 32 output beats. Under sustained
-traffic the intake runs ahead of the engine until both banks are full, and
-each PRG then waits for the one before it.
+For a lone PRG the latency is made up of about 5 cycles until the bank is
+full, 45 for the copy into a working SRAM and the engine start, the 313
+engine cycles, and 11 for the slot commit and the first FIFO read. Under
+sustained traffic the intake runs ahead of the engine until both banks are
+full, and each PRG then waits for the one before it. The plan's figures (456
+cycles per PRG and a latency of about 540 cycles) were planning estimates.

@@ -26,12 +26,17 @@ The block is one flat hard macro in ASAP7 with top module ``pwc``. The core
 clock ``clk`` runs at 1.06 GHz (943 ps) at the SS corner, and the AHB-Lite
 fabric clock ``hclk`` runs at 400 MHz, asynchronous to ``clk``. The parameter
 ``LANES`` (1 to 3, default 2) sets the number of complex multiply-accumulate
-lanes. At two lanes the block is estimated at 48,000 cells plus five SRAM
-macros. The chip carries two instances, so the macro holds no chip-level logic.
+lanes. At two lanes the first synthesis gives 45,661 cells, the five SRAM
+macros included (run r01). The chip carries two instances, so the macro holds
+no chip-level logic.
 
-Nothing has been synthesized, placed or simulated yet. All figures in this
-document are plan estimates, and figures that rest on the typical-only SRAM
-models are marked as estimates. Ports, registers and their timing are
+The RTL, the bit-exact reference model and the self-checking testbench are
+in place, all twelve testbench runs pass (r03), and the physical flow has been
+run through detailed placement (r02). Each measured figure in this document
+names its run (r01 to r03, recorded in ``runs/``). Figures marked planned have
+not been measured yet, and figures that rest on the typical-only SRAM models
+are estimates. The clock tree, routing, hold analysis, the FF corner, IR drop
+and power analysis have not been run. Ports, registers and their timing are
 specified in Emersonite-PWC Interface.
 
 The units are one module each, as listed in the table below.
@@ -41,15 +46,18 @@ Module                 Function
 =====================  ==========================================================
 ``pwc_intake``         AXI4-Stream slave, framing, ping-pong bank select, intake
                        SRAM writes
-``pwc_norm``           squared norm of each candidate as it streams in
+``pwc_norm``           squared norm of each candidate as it streams in, three
+                       pipeline stages
 ``pwc_select``         four-entry insertion sorter, index register per bank
 ``pwc_seq``            copy of the selected users, MGS and weight schedules,
-                       working SRAM and FIFO addressing
+                       working SRAM and FIFO addressing, loop assertion
 ``pwc_lane``           complex multiplier, two 40-bit accumulators, write-back
                        multiplier, rounding and saturation (one per lane)
 ``pwc_isqrt``          inverse square root
-``pwc_pivot``          pivot column and lower 4x4 block of the orthonormal factor
-``pwc_outfifo``        four-slot output FIFO and AXI4-Stream master
+``pwc_pivot``          lane sum, projection coefficients, pivot column and the
+                       ten nonzero entries of the lower 4x4 block
+``pwc_outfifo``        four-slot output FIFO and AXI4-Stream master with output
+                       and skid registers
 ``pwc_regs``           AHB-Lite slave, registers, interrupt
 ``pwc_cdc``            configuration and event handshakes between the clocks
 wrappers               ``pwc_sram_sp256x64``, ``pwc_sram_1r1w128x64``,
@@ -83,6 +91,14 @@ of at least 4, four users are always selected. At a good ``s_axis_tlast`` the
 four indices move into the index register owned by that intake bank, where
 they stay until the bank has been copied.
 
+``pwc_norm`` takes the registered intake beat through three pipeline stages.
+The first forms the four squares of the beat in carry-save form, the second
+adds them into a running carry-save sum per candidate, and the third performs
+the single 36-bit carry-propagate add. The accumulate loop therefore holds no
+carry-propagate adder. The bank is marked full on the fifth ``clk`` edge after
+the edge that accepts the ``s_axis_tlast`` beat, once the last norm has passed
+the sorter and the indices have moved.
+
 2.3 Working matrix
 ------------------
 
@@ -91,9 +107,12 @@ k holds the user selected for layer k. Rows 0 to 15 hold the conjugate of that
 user's elements, (I, sat(-Q, 16)), so a Q of -32768 becomes 32767. Rows 16 to
 19 hold the alpha block, with row 16+k set to (alpha, 0) and the other three
 rows zero. ``pwc_seq`` copies the four users from the full intake bank into a
-free working SRAM, adds the alpha block, and then releases the bank. The copy
-of one PRG overlaps the engine's work on the previous PRG in the other working
-SRAM.
+free working SRAM, adds the alpha block, and then releases the bank. A copy
+issues 40 slots (32 intake reads and 8 alpha words) and takes 43 cycles, each
+word being written three cycles after its slot. The intake read data is
+registered before the conjugate, because the intake SRAMs sit at the far
+edge from the working SRAMs. The copy of one PRG overlaps the engine's work on
+the previous PRG in the other working SRAM.
 
 2.4 Modified Gram-Schmidt
 -------------------------
@@ -209,7 +228,9 @@ Weights, with q1 = Q1[p][k] and q2 = Q2[l][k], and S * recip exact in units of
    W    = (sat(rnd(S.re * recip, 23), 16), sat(rnd(S.im * recip, 23), 16))
 
 The reciprocal multiplies the full sum before its only rounding. Scaling Q2 by
-the reciprocal first would saturate whenever a column norm is below 1.0.
+the reciprocal first would saturate whenever a column norm is below 1.0. The
+terms with k < l are exactly zero (Section 2.4), so the engine skips them and
+the sum is unchanged.
 
 3.4 Inverse square root
 -----------------------
@@ -217,7 +238,8 @@ the reciprocal first would saturate whenever a column norm is below 1.0.
 ``pwc_isqrt`` takes N as a 36-bit unsigned value. It normalizes by an even
 shift, reads a seed from a 64-entry table, applies one Newton-Raphson step
 x1 = x0 (1.5 - 0.5 a x0^2) as in ASIP Design for Multiuser MIMO Broadcast
-Precoding, Section IV.A, and returns an 18-bit mantissa with the shift::
+Precoding, Section IV.A, and returns an 18-bit mantissa with the shift. The
+result is defined as follows::
 
    s    = largest integer in 0..17 with (N << 2s) < 2^36
    M    = (N << 2s) mod 2^36
@@ -236,8 +258,13 @@ The seed table holds, for each index i from 16 to 63::
 This is 2^16 / sqrt((i + 0.5) / 64), a 17-bit value. Entries 0 to 15 are zero
 and are not reachable, because the even shift leaves one of the two top bits
 of M set. For N = 0 the shift is 17, but N is at least alpha squared (Section
-2.4). The result satisfies 1 / sqrt(N / 2^30) ~ (R / 2^16) * 2^(s - 3). The
-``pwc_isqrt`` seed constants are generated by the reference model.
+2.4). The result satisfies 1 / sqrt(N / 2^30) ~ (R / 2^16) * 2^(s - 3).
+
+Because t1 depends on the seed index alone, the table stores it (16 bits)
+beside X0, and the hardware performs two multiplies at run time (A18 * t1 and
+X0 * U). The result is identical to the formula above, which remains the
+definition. The seeds are those of the reference model's table, and each
+stored t1 equals (X0 * X0) >> 18 of its seed.
 
 3.5 Precision limit
 -------------------
@@ -259,79 +286,138 @@ below 1.0. Weights of magnitude 1.0 or more saturate in the same way.
 4 Schedule and throughput
 =========================
 
-4.1 Passes
-----------
+4.1 Lanes and passes
+--------------------
 
 The lanes are row-parallel. Each lane contains a complex multiplier of four
-16x18 multipliers in two stages, two 40-bit accumulators (re, im), a
-write-back multiplier and the round-and-saturate stage. A working SRAM word
-holds two rows, and lane 0 takes the even row and lane 1 the odd row. A pass
-over a 20-row column reads 10 words, so it takes 10 cycles at two lanes.
+16x18 radix-4 Booth multipliers with carry-save trees (partial products in one
+stage, the sums in the next), two 40-bit accumulators (re, im) and a
+round-and-saturate stage. Weights take two more stages, in which the
+reciprocal multiplies the accumulated sum and the result is rounded at bit
+23. A working SRAM word holds two rows. Lane 0 takes the even row and lane 1
+the odd row, so a pass over a 20-row column reads 10 words in 10 slots. With
+one lane each word is read twice, one row per slot, and a pass takes 20
+slots. A third lane takes no part in the column passes, because the SRAM
+returns only two elements a cycle.
 
-The MGS runs in passes. Each column gets a separate norm pass. Each step j has
-its loop, one scale pass, one dot pass per later column, a coefficient
-reduction of 4 cycles, and one update pass per later column. The weight phase
-reads Q1 from the working SRAM, takes Q2 from ``pwc_pivot``, and performs 256
-complex multiply-accumulates (16 ports, 4 layers, 4 terms). For each port pair
-b it reads the four words 10k + b and writes the four beats 8l + b of the FIFO
-slot.
+The MGS runs as norm, scale, dot and update passes (Section 2.4). The
+coefficient r_jk is rounded in ``pwc_pivot`` from the registered sum of the
+lane accumulators. The weight phase reads Q1 from the working SRAM and takes
+Q2 from ``pwc_pivot``. For each port pair b it steps through the ten terms
+(l, k) with k of at least l, reading word 10k + b, and writes beat 8l + b of
+the FIFO slot once the term k = 3 of layer l is accumulated. The 96 terms with
+k < l are skipped, so the phase performs 160 complex multiply-accumulates
+instead of 256, in 80 slots at two lanes instead of 128.
 
-4.2 Fixed loop
+With three lanes, lanes 0 and 1 take layers 0 and 1 of a port pair in seven
+slots, while the third lane computes layers 2 and 3 of the previous pair from
+the column 2 and column 3 words held in flops. A ninth period of six slots
+finishes the last pair, so the weight phase takes 62 slots.
+
+4.2 Pass order
+--------------
+
+The pass tables in ``pwc_seq`` are given below, with the idle slots inserted
+ahead of each pass. The idle counts are the smallest that keep every read
+behind the write it depends on and that start each scale pass 13 slots after
+the last read of its norm pass, when the inverse square root is ready. With
+two or three lanes, a pass of 10 slots fits in that window, so the update of
+column j+2 runs inside the loop of column j+1. With one lane a pass takes 20
+slots and the loop is left idle. A dot or update pass is named by its column
+k and belongs to the step of the last scale pass before it.
+
+=====  ======================  ====  ======================  ====
+Pass   LANES = 1               Idle  LANES = 2 or 3          Idle
+=====  ======================  ====  ======================  ====
+0      norm, column 0          0     norm, column 0          0
+1      scale, column 0         12    scale, column 0         12
+2      dot, column 1           0     dot, column 1           0
+3      dot, column 2           0     dot, column 2           0
+4      dot, column 3           0     dot, column 3           0
+5      update, column 1        0     update, column 1        0
+6      update, column 2        0     update, column 3        0
+7      update, column 3        0     norm, column 1          0
+8      norm, column 1          0     update, column 2        0
+9      scale, column 1         12    scale, column 1         2
+10     dot, column 2           0     dot, column 2           0
+11     dot, column 3           0     dot, column 3           0
+12     update, column 2        0     update, column 2        0
+13     update, column 3        0     norm, column 2          0
+14     norm, column 2          0     update, column 3        0
+15     scale, column 2         12    scale, column 2         2
+16     dot, column 3           0     dot, column 3           0
+17     update, column 3        5     update, column 3        5
+18     norm, column 3          0     norm, column 3          0
+19     scale, column 3         12    scale, column 3         12
+20     weight phase            0     weight phase            0
+=====  ======================  ====  ======================  ====
+
+The five idle slots ahead of pass 17 wait for the coefficient of the dot pass
+just before it. Elsewhere the coefficient is ready long before its update
+pass. The next PRG starts in the slot after the last weight slot if its
+working SRAM has been loaded, and the write-back pipeline of the weight phase
+drains under its first passes.
+
+4.3 Fixed loop
 --------------
 
 The lane accumulators feed back every cycle, so the path from the read of
 column j's last element in its norm pass to the write of its first normalized
 element has a fixed length of at most 20 cycles. Timing on this path is met by
-logic design and cell choice, not by added stages. The planned split is given
-below.
+logic design and cell choice, not by added stages. The built split is given
+below. It is the planned split, except that the Newton-Raphson step holds two
+multiplies instead of three (Section 3.4).
 
 ================================================  ======
 Step                                              Cycles
 ================================================  ======
 SRAM read into the lane input register            1
 complex square, two stages, and accumulate        3
-sum of the lane accumulators                      1
+sum of the lane accumulators (``pwc_pivot``)      1
 leading-zero count and even shift                 2
 seed table                                        1
-Newton-Raphson, three multiplies and a subtract   5
-round to 18 bits                                  1
+Newton-Raphson, two multiplies and a subtract     5
+round to 18 bits, into the lane operand register  1
 scaling multiply, two stages                      2
 round half up and saturate                        1
 SRAM write                                        1
-total (limit 20)                                  18
+total, ``LANES`` = 2 or 3 (limit 20)              18
 ================================================  ======
 
-A norm folded into the previous update pass would add the update arithmetic to
-this path and make it 22 cycles, which is why each column has a separate norm
-pass. An assertion in ``pwc_seq`` fails any loop longer than 20 cycles.
+Each Newton-Raphson multiply takes a carry-save stage and an add stage, with
+the subtract between them. With one lane the loop is 19 cycles, because the
+first word of the scale pass is written only after its second row has been
+computed in the following slot. A norm folded into the previous update pass
+would add the update arithmetic to this path and make it 22 cycles, which is
+why each column has a separate norm pass. An assertion in ``pwc_seq`` fails
+any loop longer than 20 cycles. At first placement the loop paths had a worst
+slack of +4.1 ps at SS with ideal clocks (r02).
 
-4.3 Cycle budget per PRG
+4.4 Cycle budget per PRG
 ------------------------
 
-The table gives the planned lane time per PRG for each value of ``LANES``,
-with the loop counted at its 20-cycle limit. The copy of the next PRG overlaps
-this time.
+The slots per PRG of the built schedule are given below for each value of
+``LANES``. The totals were measured with the sustained workload in
+engine-level runs (r01), and at two lanes also by the top-level testbench
+(r03). The copy of the next PRG overlaps this time.
 
-========================================================  =========  =========  =========
-Phase                                                     LANES = 1  LANES = 2  LANES = 3
-========================================================  =========  =========  =========
-norm passes, one per column                               80         40         40
-step 0 (loop, scale, 3 dot passes, reduction, 3 updates)  164        94         94
-step 1 (loop, scale, 2 dot passes, reduction, 2 updates)  124        74         74
-step 2 (loop, scale, 1 dot pass, reduction, 1 update)     84         54         54
-step 3 (loop and scale pass)                              40         30         30
-weight products (256 complex MACs) and drain of 6         262        134        92
-pass turnarounds                                          30         30         30
-total (limit 512)                                         784        456        414
-========================================================  =========  =========  =========
+==========================  =========  =========  =========
+Phase                       LANES = 1  LANES = 2  LANES = 3
+==========================  =========  =========  =========
+norm passes (4)             80         40         40
+scale passes (4)            80         40         40
+dot passes (6)              120        60         60
+update passes (6)           120        60         60
+weight phase                160        80         62
+idle slots                  53         33         33
+total (limit 512)           613        313        295
+==========================  =========  =========  =========
 
-One lane fails the limit. A third lane gains only in the weight phase. The
-working SRAM returns one word, two elements, per cycle, and each MGS pass
-performs one multiply-accumulate per element read, so those passes stay at 10
-cycles with three lanes. The weight phase performs four multiply-accumulates
-per element read (one per layer), so it is limited by the lanes. It reaches 86
-cycles of products at three lanes if a row pair is held in flops for the third
-lane. ``LANES`` is chosen between 2 and 3 by the cell count at first synthesis.
+The plan's figures (about 790, 456 and 410 cycles) were planning estimates.
+The built schedule is shorter, because the weight phase skips the zero terms
+of Q2 and because the loops of columns 1 and 2 are filled with update passes
+at two and three lanes. One lane misses the limit. A third lane gains 18
+cycles for 11,310 more cells (r01), so ``LANES`` stays at 2.
 
 5 Memories
 ==========
@@ -361,8 +447,16 @@ output FIFO        ``slot*32 + beat``   output beat 8l + b of the slot's weight 
 =================  ===================  ========================================================
 
 The engine starts a weight phase only when a FIFO slot is free, writes the
-slot's 32 words, and then commits the slot with its indices. ``pwc_outfifo``
-sends committed slots in order and frees a slot when its beat 31 is accepted.
+slot's 32 words, and then commits the slot with its indices. The write slot
+moves only at a commit, so the slot stays reserved through the phase.
+``pwc_outfifo`` sends committed slots in order and frees a slot when its beat
+31 is accepted.
+
+Each FIFO word is read into an output register that drives the
+``m_axis_*`` ports. A skid register behind it takes the word already in flight
+when the sink stalls, and a read is issued only when its word will find room.
+Of the RAM inputs, ``m_axis_tready`` drives only the read enable and never the
+read address.
 
 Read data appears after the clock edge that samples the read address. Both
 clocks of each register file are tied to ``clk`` and its write mask to all
@@ -373,6 +467,9 @@ committed ones, so no macro sees a read and a write of one word together.
 
 6 Clocks and resets
 ===================
+
+6.1 Clocks
+----------
 
 The two clocks are asynchronous to each other. Their constraints are listed
 below.
@@ -386,6 +483,14 @@ Clock      Period                        Uncertainty      Domain
                                          8 ps hold
 =========  ============================  ===============  ======================================
 
+In test mode ``pwc_clk_mux`` feeds the fabric domain from ``clk``. The kit has
+no MUX2 cell, so the mux is an instantiated ``INVx1_ASAP7_75t_L`` and
+``AO22x2_ASAP7_75t_L`` pair (LVT), which synthesis cannot restructure.
+``test_mode`` is static, so the AND-OR cannot glitch.
+
+6.2 Resets
+----------
+
 ``rst_n`` is asserted asynchronously. It passes through ``pwc_rst_sync`` (two
 flops, asynchronous assertion, synchronous release) and then through two plain
 ``clk`` flops without reset, whose output ``core_rst`` is a synchronous reset
@@ -394,96 +499,179 @@ synchronous, so the reset tree is timed like any other path. No flop other
 than the two in ``pwc_rst_sync`` has an asynchronous reset, because no ASAP7
 scan flop has one. ``hresetn`` arrives synchronous to ``hclk`` and resets the
 fabric flops directly, so the slave leaves reset on the same edge as the
-master.
+master. What each reset alone does at the ports and registers is specified in
+Emersonite-PWC Interface, Section 7.
+
+6.3 Clock gates
+---------------
+
+Three ``pwc_icg`` instances wrap the kit's LVT clock gate
+(``ICGx1_ASAP7_75t_L``), with SE driven by ``scan_en``. The gated units and
+the terms of each enable are listed below.
+
+=================  ==========================================  ================================================
+Instance           Clocks                                      Enable
+=================  ==========================================  ================================================
+``u_engine_icg``   ``pwc_seq``, lanes, ``pwc_isqrt``,          engine busy, a full bank, a bank release, a FIFO
+                   ``pwc_pivot``                               commit, ``core_rst``
+``u_select_icg``   ``pwc_norm``, ``pwc_select``                an intake write, norm busy, select busy,
+                                                               ``core_rst``
+``u_outfifo_icg``  ``pwc_outfifo``                             FIFO busy, a FIFO commit, ``core_rst``
+=================  ==========================================  ================================================
+
+Every enable is an OR of flop outputs. ``core_rst`` opens every gate, so that
+the synchronous reset reaches the gated flops. The engine gate also stays open
+for the one-cycle pulses of ``pwc_seq``, because a pulse needs an edge to end.
+The intake, the crossings, the register file and the clock pins of all SRAM
+macros run on the ungated clocks.
+
+6.4 Crossings
+-------------
+
+Every crossing ends in a ``pwc_sync`` (two flops) or in a register loaded
+under a synchronized handshake. ``pwc_sync`` has a synchronous reset with a
+reset value set per instance, as listed below.
+
+======================  ========  ==============================  ===========
+Instance                Clock     Signal                          Reset value
+======================  ========  ==============================  ===========
+``u_req_sync``          ``clk``   configuration request           0
+``u_ack_sync``          ``hclk``  configuration acknowledge       0
+``u_missing_sync``      ``hclk``  configuration-missing level     0
+``u_event_req_sync``    ``hclk``  event requests (2)              1
+``u_event_ack_sync``    ``clk``   event acknowledges (2)          1
+======================  ========  ==============================  ===========
 
 The configuration crosses to the core in a four-phase handshake with a
-holding register that has no reset. Each event class crosses back in its own
-four-phase handshake. The core's configuration-missing level is synchronized
+holding register that has no reset. The holding register loads only when a
+transfer starts, with the request and the synchronized acknowledge low and the
+request low for the two previous ``hclk`` cycles. The core captures it on the
+synchronized rising edge of the request. The two-cycle quiet period covers a
+core that still acts on a request that fell up to three ``clk`` cycles
+earlier, and the two cycles that the synchronizers need after a fabric reset.
+This margin comes from analysis, and no test exercises it.
+
+Each event class crosses back in its own four-phase handshake behind a
+two-bit saturating counter of pending events. The event synchronizers and the
+fabric's event acknowledge reset to 1. A request that is up when the fabric
+leaves reset is then taken as delivered, and the core launches no request
+until it sees the acknowledge low, so a reset of either side can lose an event
+but never creates one. The core's configuration-missing level is synchronized
 to ``hclk`` and makes the fabric resend the configuration after a core reset.
-What each reset alone does at the ports and registers is specified in
-Emersonite-PWC Interface, Section 7.
 
 7 Floorplan
 ===========
 
-The outline is a 3:2 rectangle, wide east-west, sized for 54% starting
-utilization (Section 11.1). At the cell estimate the core is about 144 x 96 um.
-The outline is fixed at RTL freeze and then joins the sign-off limits.
+The outline is a 3:2 rectangle, wide east-west, sized for 54% utilization
+(Section 11.1). Until RTL freeze the flow sizes it from the netlist, and at
+first placement the die is 157.626 x 105.030 um with a core of 155.466 x
+102.870 um (r02). The outline is fixed at RTL freeze and then joins the
+sign-off limits.
 
 The macros follow the data flow from west to east. Each macro has its pins on
-one edge, on M4, and that edge faces the logic it serves. Their planned places
-are listed below.
+one edge, on M4, and that edge faces the logic it serves. Their places are
+listed below. At first placement the floorplan check found every macro at its
+place and orientation (r02).
 
 ======================================  ===========  =========  ==================================================
 Macro                                   Orientation  Pins face  Place
 ======================================  ===========  =========  ==================================================
-``u_intake_ram0``, ``u_intake_ram1``    MY           east       side by side, halfway up the west edge, with a
-                                                                channel of at least 6 um between them
-``u_work_ram0``, ``u_work_ram1``        MY           east       stacked west of the lane array, centre of the die
+``u_intake_ram0``, ``u_intake_ram1``    MY           east       side by side, halfway up the west edge, with an
+                                                                8.01 um channel between them (at least 6 um)
+``u_work_ram0``, ``u_work_ram1``        MY           east       stacked, pin edge at 45% of the core width,
+                                                                centred on the core height
 ``u_wfifo_ram``                         R0           west       east edge, centre
 ======================================  ===========  =========  ==================================================
 
-The norm unit, selector and copy path sit between the intake SRAMs and the
-working SRAMs. The lanes, ``pwc_isqrt`` and ``pwc_pivot`` sit against the
-working SRAM pins, because read data must reach the lane registers in the read
-cycle. The register file and synchronizers sit under the north edge. The
-southwest corner stays free of macros for the clock entry, the reset
-synchronizer and the scan ports.
+Every macro carries a hard placement blockage over itself and a 2 um halo.
+The channel between the intake SRAMs carries the pins of the western SRAM and
+has a soft blockage, so the global placer stays out but repair buffers may
+land there. The southwest corner (20 um square) stays free of macros for the
+clock entry, the reset synchronizer and the scan ports.
+
+No region constraints are used. The macro and pin places are chosen so that
+the global placer puts the norm unit, selector and copy path between the
+intake SRAMs and the working SRAMs, the lanes, ``pwc_isqrt`` and
+``pwc_pivot`` against the working SRAM pins, and the register file and
+synchronizers under the north edge. Read data must reach the lane registers
+in the read cycle, and at first placement the SRAM read paths kept at least
+384 ps of slack (Section 11.3).
 
 Each interface sits on the edge from which its data flows, as the table shows.
+Pins are on M4 on the west and east edges and on M5 on the north and south
+edges.
 
 ===========  =====  ============================================================
 Edge         Pins   Ports
 ===========  =====  ============================================================
-west         67     ``s_axis_*``
-east         87     ``m_axis_*``
+west         67     ``s_axis_*``, above the intake SRAMs
+east         87     ``m_axis_*``, clear of the FIFO SRAM span
 north        89     ``h*``, ``irq``
 south        20     ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,
                     ``scan_in[7:0]``, ``scan_out[7:0]``, all within 10 um of
                     the southwest corner
 ===========  =====  ============================================================
 
-Signals are routed on M1 to M7. M8 and M9 carry power only.
+The flow routes signals on M2 to M7, within the limit of M7. M8 and M9 carry
+power only.
 
 8 Clock tree
 ============
 
-The clock enters at the southwest corner. The tree is built from the ``clk``
-pin by the tree builder, with clock wires estimated on M5, so that gated and
-free branches are balanced together. Clock buffers and ``pwc_icg`` cells are
-LVT, because an RVT tree across the die comes to about 370 ps at SS. Insertion
-delay must be at most 350 ps and skew at most 80 ps at both SS and FF. Macro
-clock pins join the register tree after it is built. The port registers on
-each edge are placed and clocked near the mean arrival.
-
-Each unit that idles has a ``pwc_icg`` wrapper of the kit's LVT clock gate
-(``ICGx1_ASAP7_75t_L``), whose SE input is driven by ``scan_en``. In test mode
-``pwc_clk_mux`` feeds the fabric domain from ``clk``.
+The clock tree has not been built yet, and this section is planned. The clock
+enters at the southwest corner. The tree is built from the ``clk`` pin by the
+tree builder, with clock wires estimated on M5, so that gated and free
+branches are balanced together. Clock buffers and the three ``pwc_icg`` cells
+are LVT, because an RVT tree across the die comes to about 370 ps at SS.
+Insertion delay must be at most 350 ps and skew at most 80 ps at both SS and
+FF. Macro clock pins join the register tree after it is built. The port
+registers on each edge are placed and clocked near the mean arrival. All
+timing figures in this document were taken with ideal clocks.
 
 9 Power grid and threshold voltage
 ==================================
 
 The grid runs VDD and VSS rails on M1 and M2, straps on M5 and M6, and a mesh
 on M8 and M9. The M9 straps are the block's supply pins. M7 carries signals
-only. Each macro connects to the M5 straps over its M4 pins. Static IR drop
-must be at most 3% on each rail (Section 11.4).
+only. Each macro connects to the M5 straps over its M4 pins. The grid is built
+by the flow and was in place at first placement (r02). Static IR drop must be
+at most 3% on each rail (Section 11.4), and it has not been analysed yet.
 
 Flops are RVT. Logic is mapped to RVT and LVT, and SLVT is used only where the
 fixed loop needs it. After routing, cells with slack are swapped to RVT. The
 final netlist must hold at least 35% RVT and at most 25% SLVT by standard-cell
 count, not counting tap, fill and decap cells. The SLVT cap and the loop
-compete, so the Vt count is taken on each placed netlist.
+compete, so the Vt count is taken on each placed netlist. The count at first
+placement is given below.
+
+==========  =======  ======
+Vt          Cells    Share
+==========  =======  ======
+RVT         47,021   97.9%
+LVT         1,000    2.1%
+SLVT        0        0.0%
+total       48,021
+==========  =======  ======
+
+No SLVT was needed at placement. Setup repair moved 58 cells to LVT (r02).
 
 10 Test
 =======
 
 The block has full scan. Every flop except the two in ``pwc_rst_sync`` is a
 scan flop on one of eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``),
-stitched in placement order and balanced within 10%. The chains shift at
-100 MHz on ``clk`` with ``test_mode`` and ``scan_en`` at 1. ``test_mode``
-clocks the fabric domain from ``clk`` and bypasses the core reset
-synchronizer, so one clock pin shifts all flops. A script of the project
-shifts a pattern through each chain on the final netlist.
+stitched in placement order and balanced within 10%. At first placement the
+4,891 scan flops form chains of 611 to 612 flops, and no chain ends on the
+first stage of a crossing (r02). The kit's scan flop (SDFH) has only a QN
+output, so every flop inverts the data shifted through it. A chain of odd
+length delivers its pattern inverted, and test patterns must allow for each
+chain's parity.
+
+The chains shift at 100 MHz on ``clk`` with both ``test_mode`` and
+``scan_en`` at 1. ``test_mode`` clocks the fabric domain from ``clk`` and
+bypasses the core reset synchronizer, so one clock pin shifts all flops. A script of the project
+is to shift a pattern through each chain on the final netlist (planned, not
+yet written).
 
 11 Sizes and margins
 ====================
@@ -498,20 +686,34 @@ macro area, over the core area. The macro area follows from the LEF sizes::
    3 x  8.36 x 33.60 um  =  843 um2   (working SRAMs and FIFO)
    total                  = 2247 um2
 
-With about 5,200 um2 of cells at two lanes, 54% utilization needs about
-(5,200 + 2,250) / 0.54 = 13,800 um2. A 3:2 rectangle of that area is 144 x
-96 um (13,824 um2). The cell area is an estimate until first synthesis, and a
-third lane would enlarge it before the outline is fixed.
+The plan estimated about 5,200 um2 of cells at two lanes. For 54% utilization
+that needed (5,200 + 2,250) / 0.54 = 13,800 um2, a core of about 144 x 96 um.
+The first synthesis gives 6,035 um2 of standard cells (8,236 um2 with the
+macros at their Liberty area), and the scan swap raises the cell area to
+6,391 um2 (r02). The die is the 3:2 rectangle, and the core lies 1.08 um in
+from each of its edges. The derivation with the built figures is::
+
+   (6,391 + 2,247) um2 / 0.54           = 15,997 um2
+   core on the row and site grid        = 155.466 x 102.870 um = 15,993 um2
+   die, ratio 1.5008                    = 157.626 x 105.030 um
+   utilization                          = 8,638 / 15,993 = 54.01%
+
+The cell area is 23% over the plan, so the core grows by 7 to 8% in each
+direction against the plan's 144 x 96 um. The placed netlist holds 48,021
+standard cells without the taps, repair buffers included (r02).
 
 11.2 Intake SRAM placement
 --------------------------
 
-Stacked on the west edge, the two intake SRAMs would take 2 x 42.00 um plus
-halos, 88 um of the 96 um height. That leaves 8 um for the 67 intake pins and
-the clock and scan corner. Side by side they take 42 um of height and about
-2 x 16.72 + 6 = 39.4 um of width, with a channel of at least 6 um between them
-for the intake wires and the pins of the western macro. Stacking remains an
-option only if the core at RTL freeze is at least 100 um high.
+At the plan's 96 um core height, the two intake SRAMs stacked on the west edge
+would take 2 x 42.00 um plus halos, 88 um, and leave 8 um for the 67 intake
+pins and the clock and scan corner. Side by side they take 42 um of height and
+2 x 16.72 + 8.01 = 41.45 um of width from the west core edge, with the channel
+between them for the intake wires and the pins of the western macro. The plan
+allowed stacking if the core at RTL freeze is at least 100 um high. The core
+is now 102.87 um high, so stacking would leave about 15 um, but the SRAMs stay
+side by side and the floorplan check holds them there. The intake pins sit on
+the west edge above the SRAMs, a span of about 28 um.
 
 11.3 SRAM read path
 -------------------
@@ -526,32 +728,41 @@ because the macro models are typical only::
    left for wire, select and setup    673 ps
 
 Even with the full 80 ps skew against the path, about 590 ps remain. The
-address and enable setup of the macros is 50 ps, 55 ps with the derate
-(estimate).
+address and enable setup of the macros is 50 ps, 55 ps with the derate. The
+placed slack of the read paths at SS with ideal clocks is given below (r02,
+estimates).
+
+=================================  ===============
+Read data of                       Worst slack (ps)
+=================================  ===============
+working SRAMs, to the lane input   +384.7
+intake SRAMs, to the copy path     +479.6
+FIFO SRAM, to the output register  +492.5
+=================================  ===============
 
 11.4 IR drop
 ------------
 
 The static drop must be at most 3% on each rail, 21 mV of the 0.7 V typical
-supply at which it is analysed. The macros are budgeted at 1.8 mW for each
-256x64 macro and 1.4 mW for each 128x64 macro on top of their Liberty power::
+supply at which it is analysed, from the block's M9 pins to its cells. The
+macros are budgeted at 1.8 mW for each 256x64 macro and 1.4 mW for each 128x64
+macro on top of their Liberty power::
 
    2 x 1.8 mW + 3 x 1.4 mW = 7.8 mW   (about 11 mA at 0.7 V)
 
 The logic power comes from the power analysis with the activity of the
-sustained workload, which has not been run. The block's drop adds to the chip
-grid's drop up to the block's M9 pins, so the 3% is divided between the two
-levels. The planned share is 1.5% (10.5 mV) for the block grid and 1.5% for
-the chip grid. The supply connection and the division of the budget at the
-chip level are described in Emersonite-PWC Integration.
+sustained workload. Neither the power analysis nor the IR analysis has been
+run. The drop of the chip grid up to the block's pins adds to the block's own,
+and how the limit is shared between the two levels is set by chip
+integration (Emersonite-PWC Integration, Section 5).
 
 11.5 Throughput
 ---------------
 
 The requirement is one weight set every 512 core cycles, 483 ns at 1.06 GHz.
-The schedule takes 456 cycles (430 ns) at two lanes, a margin of 56 cycles (11%),
-and 414 cycles at three lanes (Section 4.3). The intake needs 256 beats for a
-PRG of 32 candidates and fewer at lower counts, so the lanes set the pace and
-the second intake bank absorbs the difference. The sustained-workload
-testbench run (test=workload) prints ``FIGURE cycles_per_prg N``, and the
-sign-off goal holds it to 512.
+The sustained-workload testbench run (test=workload) prints ``FIGURE
+cycles_per_prg``, the mean interval between weight sets once the pipeline has
+filled, and the sign-off goal holds it to 512. It measures 313 cycles (295 ns)
+at two lanes (r03), a margin of 199 cycles (39%). The intake needs 256 beats
+for a PRG of 32 candidates and fewer at lower counts, so the engine sets the
+pace and the second intake bank absorbs the difference.

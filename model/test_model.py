@@ -4,6 +4,7 @@
 # =============================================================================
 
 import math
+import re
 import os
 import random
 import sys
@@ -82,6 +83,13 @@ def test_seed_table():
         expected = math.floor(524288 / math.sqrt(i + 0.5) + 0.5) if i >= 16 else 0
         assert model.SEED[i] == expected, f"SEED[{i}] = {model.SEED[i]}, expected {expected}"
     assert max(model.SEED) < 1 << 17
+
+
+def test_rtl_seed_table_is_generated():
+    root = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+    with open(os.path.join(root, "rtl", "pwc_isqrt.sv")) as source:
+        items = [line.rstrip("\n") for line in source if re.match(r"\s+6'd\d+: return", line)]
+    assert items == model.seed_case_lines(), "rtl/pwc_isqrt.sv seed table differs from pwc_model.py --seed-table"
 
 
 def test_isqrt_accuracy():
