@@ -6,9 +6,14 @@ include  = "signoff/pwc.limits.toml"
 design   = "design.json"
 patience = 3
 
+# A placed or routed checkpoint can stand in for the final database while
+# working: -D database=build/pwc/7_place.odb
+[vars]
+database = "build/pwc/final.odb"
+
 [files]
 synth = "build/pwc/1_synth.v"
-odb   = "build/pwc/final.odb"
+odb   = "$database"
 gds   = "build/pwc/final.gds"
 
 # -----------------------------------------------------------------------------
@@ -43,3 +48,34 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after synthesis and the chains are stitched after placement"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "an AHB-Lite slave treats NONSEQ like SEQ and IDLE like BUSY, so only htrans[1] is read"
+
+# -----------------------------------------------------------------------------
+# Clock-domain crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.req", "u_cdc.ack", "u_cdc.cfg_missing", "u_cdc.g_event[*].request", "u_cdc.event_ack"]
+reason = "four-phase request and acknowledge levels of the configuration transfer and of each event class, and the configuration-missing level"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.holding"]
+to     = ["u_cdc.cfg_count", "u_cdc.cfg_alpha", "u_cdc.cfg_recip"]
+reason = "the holding register is stable while the request is up, and the core loads it on the synchronized rising edge of the request"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_rst_sync.stage"]
+modes  = ["func"]
+reason = "core reset, asserted asynchronously and released through the two-flop reset synchronizer"
