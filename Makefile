@@ -13,8 +13,11 @@ OPENROAD := openroad -no_init -no_splash -exit
 LOG      := $(OUT)/logs
 RPT      := $(OUT)/reports
 STAGE    := $(OPENROAD) -threads $(THREADS)
+BACKEND  := $(OPENROAD) -threads $(BACKEND_THREADS)
+VIEWS    := $(OUT)/views
 
-.PHONY: synth scan floorplan pdn global stitch place ci-flow check-place clean-flow FORCE
+.PHONY: synth scan floorplan pdn global stitch place cts route eco finish views flow \
+  ci-flow check-place clean-flow FORCE
 
 synth:     $(OUT)/1_synth.v
 scan:      $(OUT)/2_scan.odb
@@ -23,6 +26,12 @@ pdn:       $(OUT)/4_pdn.odb
 global:    $(OUT)/5_global.odb
 stitch:    $(OUT)/6_stitch.odb
 place:     $(OUT)/7_place.odb
+cts:       $(OUT)/8_cts.odb
+route:     $(OUT)/9_route.odb
+eco:       $(OUT)/10_eco.odb
+finish:    $(OUT)/final.gds $(OUT)/final_ss.spef $(OUT)/final_ff.spef $(OUT)/final_func.sdc \
+           $(OUT)/final_shift.sdc
+flow:      finish
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -55,6 +64,18 @@ $(OUT)/stitch.md5:    $(OUT)/5_global.odb flow/stitch.tcl $(COMMON) FORCE
 $(OUT)/place.md5:     $(OUT)/6_stitch.odb flow/place.tcl scripts/vt_mix.tcl $(SDC) $(COMMON) FORCE
 	$(call stamp,$(COMMON_SETTINGS) $(PLACE_SETTINGS))
 
+BACK := flow/backend.tcl
+
+$(OUT)/cts.md5:       $(OUT)/7_place.odb flow/cts.tcl $(SDC) $(BACK) FORCE
+	$(call stamp,$(BACKEND_SETTINGS) $(CTS_SETTINGS))
+$(OUT)/route.md5:     $(OUT)/8_cts.odb flow/route.tcl $(SDC) $(BACK) FORCE
+	$(call stamp,$(BACKEND_SETTINGS) $(ROUTE_SETTINGS))
+$(OUT)/eco.md5:       $(OUT)/9_route.odb $(OUT)/9_route.spef flow/eco.tcl flow/extract.tcl scripts/vt_mix.tcl \
+                      $(SDC) $(BACK) FORCE
+	$(call stamp,$(BACKEND_SETTINGS) $(ROUTE_SETTINGS))
+$(OUT)/finish.md5:    $(OUT)/10_eco.odb flow/finish.tcl $(SDC) $(BACK) FORCE
+	$(call stamp,$(BACKEND_SETTINGS))
+
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
@@ -83,6 +104,67 @@ $(OUT)/6_stitch.odb: $(OUT)/stitch.md5
 $(OUT)/7_place.odb: $(OUT)/place.md5
 	$(STAGE) flow/place.tcl 2>&1 | tee $(LOG)/7_place.log
 	-VT_DB=$@ $(OPENROAD) scripts/vt_mix.tcl 2>&1 | tee $(RPT)/7_place_vt.txt
+
+$(OUT)/8_cts.odb: $(OUT)/cts.md5
+	$(BACKEND) flow/cts.tcl 2>&1 | tee $(LOG)/8_cts.log
+
+$(OUT)/9_route.odb: $(OUT)/route.md5
+	$(BACKEND) flow/route.tcl 2>&1 | tee $(LOG)/9_route.log
+
+$(OUT)/10_eco.odb: $(OUT)/eco.md5
+	CHECKPOINT=9_route.odb SPEF=$(OUT)/9_route.spef MODE=func RESULT=10_1_func.odb \
+	  $(BACKEND) flow/eco.tcl 2>&1 | tee $(LOG)/10_eco_func.log
+	CHECKPOINT=10_1_func.odb CORNER=ss SPEF=$(OUT)/10_1_func.spef \
+	  $(BACKEND) flow/extract.tcl 2>&1 | tee $(LOG)/10_extract.log
+	CHECKPOINT=10_1_func.odb SPEF=$(OUT)/10_1_func.spef MODE=shift RESULT=10_eco.odb \
+	  $(BACKEND) flow/eco.tcl 2>&1 | tee $(LOG)/10_eco_shift.log
+	-VT_DB=$@ $(OPENROAD) scripts/vt_mix.tcl 2>&1 | tee $(RPT)/10_eco_vt.txt
+
+$(OUT)/final.odb: $(OUT)/finish.md5
+	$(BACKEND) flow/finish.tcl 2>&1 | tee $(LOG)/11_finish.log
+
+# Extraction drops the router's patches from the database in memory, so it
+# runs in a session of its own, one corner each.
+$(OUT)/9_route.spef: $(OUT)/9_route.odb flow/extract.tcl $(BACK)
+	CHECKPOINT=9_route.odb CORNER=ss SPEF=$@ $(BACKEND) flow/extract.tcl 2>&1 | tee $(LOG)/9_extract.log
+
+$(OUT)/final_%.spef: $(OUT)/final.odb flow/extract.tcl $(BACK)
+	CHECKPOINT=final.odb CORNER=$* SPEF=$@ $(BACKEND) flow/extract.tcl 2>&1 | tee $(LOG)/11_extract_$*.log
+
+$(OUT)/final_func.sdc $(OUT)/final_shift.sdc: $(OUT)/final_%.sdc: $(OUT)/final_ss.spef flow/views.tcl $(SDC) $(BACK)
+	CORNER=ss VIEW=sdc MODE=$* $(BACKEND) flow/views.tcl 2>&1 | tee $(LOG)/11_sdc_$*.log
+
+$(OUT)/final.gds: $(OUT)/final.odb flow/stream.py
+	klayout -zz -r flow/stream.py -rd design_def=$(OUT)/final.def -rd out_gds=$@ 2>&1 | tee $(LOG)/11_stream.log
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+views: $(VIEWS)/pwc.gds $(VIEWS)/pwc.lef $(VIEWS)/pwc_ss.lib $(VIEWS)/pwc_ff.lib $(VIEWS)/pwc.v \
+  $(VIEWS)/pwc_ss.spef $(VIEWS)/pwc_ff.spef $(VIEWS)/pwc_func.sdc $(VIEWS)/pwc_shift.sdc
+
+$(VIEWS)/pwc.gds: $(OUT)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/pwc.v $(VIEWS)/pwc_func.sdc $(VIEWS)/pwc_shift.sdc: $(VIEWS)/pwc%: $(OUT)/final%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/pwc_%.spef: $(OUT)/final_%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/pwc.lef: $(OUT)/final.odb flow/views.tcl $(BACK)
+	@mkdir -p $(@D)
+	CORNER=ss VIEW=lef $(BACKEND) flow/views.tcl 2>&1 | tee $(LOG)/12_views_lef.log
+
+# Each corner's timing model is written with that corner alone loaded, or
+# the fast model takes the slow clock-to-output.
+$(VIEWS)/pwc_%.lib: $(OUT)/final.odb $(OUT)/final_%.spef $(OUT)/final_func.sdc flow/views.tcl $(BACK)
+	@mkdir -p $(@D)
+	CORNER=$* VIEW=lib $(BACKEND) flow/views.tcl 2>&1 | tee $(LOG)/12_views_$*.log
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -119,3 +201,68 @@ test: model-test signoff-ci ci-flow signoff-early
 
 clean-flow:
 	rm -rf $(OUT)
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+.PHONY: picture check-clock check-scan check-x check-loop check-util checks
+
+CHECKS         := build/checks
+PYTHON         ?= python3
+KLAYOUT_RUN    ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),klayout -zz -r)
+ALL_VT         := R L SL
+
+# Newest layout, and newest database with a clock tree
+LAYOUT_IN      := $(firstword $(wildcard $(OUT)/final.gds $(OUT)/final.def) $(OUT)/7_place.odb)
+CLOCK_DB       := $(firstword $(wildcard $(OUT)/final.odb $(OUT)/10_eco.odb $(OUT)/9_route.odb $(OUT)/8_cts.odb))
+# The flow's own extraction serves the final database. Other databases are
+# extracted, or estimated before routing, by the check itself.
+CLOCK_SPEF_SS  ?= $(if $(filter $(OUT)/final.odb,$(CLOCK_DB)),$(wildcard $(OUT)/final_ss.spef))
+CLOCK_SPEF_FF  ?= $(if $(filter $(OUT)/final.odb,$(CLOCK_DB)),$(wildcard $(OUT)/final_ff.spef))
+
+clock_run = CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$(1) CLOCK_SPEF=$(2) \
+  CLOCK_LIBS="$(call corner_libs,$(1),$(ALL_VT)) $(MACRO_LIBS)" \
+  $(OPENROAD) scripts/clock_tree.tcl 2>&1 | tee $(CHECKS)/clock_tree_$(1).log
+
+picture:
+	@mkdir -p $(RPT) $(CHECKS)
+	LAYOUT_IN=$(LAYOUT_IN) LAYOUT_PNG=$(RPT)/layout.png $(KLAYOUT_RUN) scripts/layout_png.py
+
+check-clock:
+	@mkdir -p $(CHECKS)
+	@test -n "$(CLOCK_DB)" || { echo "FAIL  clock_tree: no database after clock tree synthesis in $(OUT)"; exit 1; }
+	status=0; \
+	$(call clock_run,SS,$(CLOCK_SPEF_SS)) || status=1; \
+	$(call clock_run,FF,$(CLOCK_SPEF_FF)) || status=1; \
+	exit $$status
+
+check-scan:
+	@mkdir -p $(CHECKS)
+	SCAN_LIBS="$(call corner_libs,$(CORNER),$(ALL_VT))" $(PYTHON) scripts/scan_shift.py 2>&1 | tee $(CHECKS)/scan_shift.log
+
+check-x:
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/xcheck.py 2>&1 | tee $(CHECKS)/xcheck.log
+
+check-loop:
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/loop_latency.py 2>&1 | tee $(CHECKS)/loop_latency.log
+
+check-util:
+	@mkdir -p $(CHECKS)
+	CHECK_DB=$(OUT)/3_floorplan.odb FLOORPLAN_DB=$(OUT)/3_floorplan.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS)/check_util.log \
+	  | grep -E '^FAIL|^PASS  (utilization|outline):|^check_floorplan:'
+
+# The clock check needs a tree, so it is left out until 8_cts.odb exists.
+checks:
+	@status=0; summary=""; \
+	targets="check-util check-x check-loop check-scan picture"; \
+	if [ -n "$(CLOCK_DB)" ]; then targets="$$targets check-clock"; \
+	else summary="NOTE  check-clock: no database after clock tree synthesis yet"$$'\n'; fi; \
+	for target in $$targets; do \
+	  if $(MAKE) --no-print-directory $$target; then summary+="PASS  $$target"$$'\n'; \
+	  else summary+="FAIL  $$target"$$'\n'; status=1; fi; \
+	done; \
+	echo; printf "%s" "$$summary"; exit $$status

@@ -1,0 +1,341 @@
+# ============================================================================
+# cts.tcl                  Clock tree and repair at both corners
+# ============================================================================
+
+set checkpoint 7_place.odb
+source flow/backend.tcl
+
+set root_net [[$block findBTerm clk] getNet]
+set dbu [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# Each ICGx1 would drive the wire to the root of its subtree, which the
+# builder puts at the middle of the gate's registers (75 ps at SS for the
+# engine gate). The gates move there first.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $inst setLocation $x $y
+  puts [format "cts: %s moved to (%.1f, %.1f), the middle of its %d loads" [$inst getName] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $xs]]
+}
+
+# ----------------------------------------------------------------------------
+# Macro clock pins
+# ----------------------------------------------------------------------------
+
+# The tree builder puts SRAM clock pins on a macro tree of their own, which
+# arrives well before the registers. They leave the clock net here and join
+# the register tree once it is built. A buffer in front of them would not
+# serve, since the builder skips a net that already loads a clock buffer
+# (CTS-0105).
+set macro_pins {}
+foreach iterm [$root_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend macro_pins $iterm
+  }
+}
+foreach iterm $macro_pins {
+  $iterm disconnect
+}
+puts "cts: [llength $macro_pins] macro clock pins held off the tree"
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+
+# The tree is built in test mode, where pwc_clk_mux passes clk to the
+# fabric registers, so that the builder balances them with the core. In the
+# functional mode hclk reaches the same subtree through the mux.
+create_clock -name clk -period 943 [get_ports clk]
+set_case_analysis 1 [get_ports test_mode]
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+# The builder looks for its dummy loads among the first corner's cells and
+# finds no master for them (CTS-0118), so it balances without them.
+clock_tree_synthesis \
+  -root_buf $::env(CTS_ROOT_BUFFER) \
+  -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable \
+  -sink_clustering_size $::env(CTS_SINK_CLUSTER) \
+  -sink_clustering_max_diameter $::env(CTS_SINK_DIAMETER) \
+  -dont_use_dummy_load
+write_db $out/8_1_tree.odb
+
+# ----------------------------------------------------------------------------
+# Clock entry
+# ----------------------------------------------------------------------------
+
+# The port's driving cell would drive the wire to the root buffer in the
+# middle of the die and add 90 ps at SS. A buffer at the pin takes that
+# load. It goes in after the tree, because the builder skips a net that
+# already has a clock buffer (CTS-0105).
+set box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu + 2.0}]
+insert_buffer -net clk -buffer_cell $::env(CTS_ROOT_BUFFER) -buffer_name clk_entry -net_name clk_entry \
+  -location [list $pin_x $pin_y]
+
+# ----------------------------------------------------------------------------
+# Branch balance
+# ----------------------------------------------------------------------------
+
+# The builder balances the gated subtrees against each other only roughly,
+# and the free-running registers arrived 35 ps before the engine's. Through
+# the buffers above the clock gates, from the leaves up, a branch whose
+# sinks arrive early on average gets delay buffers at its input, one for
+# each full step that it is early. Delay is only added, so the insertion
+# delay stays that of the latest branch.
+estimate_parasitics -placement
+
+proc sta_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc clock_sinks {iterm} {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} {
+    return [list $iterm]
+  }
+  set sinks {}
+  foreach output [[$iterm getInst] getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend sinks {*}[clock_sinks $load]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {sinks} {
+  set total 0.0
+  set count 0
+  foreach iterm $sinks {
+    set arrival [get_property [sta_pin $iterm] arrival_max_rise]
+    if {abs($arrival) < 1e6} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count ? $total / $count : 0.0}]
+}
+
+proc add_delay {iterm count} {
+  global block dbu
+  lassign [$iterm getAvgXY] found x y
+  set pin [sta_pin $iterm]
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clock_delay \
+      -net_name clock_delay
+  }
+}
+
+proc balance {net depth} {
+  set branches {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set sinks [clock_sinks $iterm]
+    if {[llength $sinks] && [lindex $sinks 0] ne $iterm} {
+      lappend branches [list $iterm $sinks]
+    }
+  }
+  if {[llength $branches] > 1} {
+    incr depth -1
+  }
+  if {$depth > 0} {
+    foreach branch $branches {
+      set inst [[lindex $branch 0] getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        balance [[$inst findITerm Y] getNet] $depth
+      }
+    }
+  }
+  if {[llength $branches] < 2} return
+
+  set means [lmap branch $branches {mean_arrival [lindex $branch 1]}]
+  set latest [tcl::mathfunc::max {*}$means]
+  set added 0
+  foreach branch $branches mean $means {
+    lassign $branch iterm sinks
+    set count [expr {int(floor(($latest - $mean) / $::env(CTS_DELAY_STEP) + 0.25))}]
+    if {$count <= 0} continue
+    add_delay $iterm $count
+    incr added $count
+    puts [format "cts: %s %.0f ps early, %d delay buffers" \
+      "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [expr {$latest - $mean}] $count]
+  }
+  if {$added} {
+    estimate_parasitics -placement
+  }
+}
+
+balance [[$block findBTerm clk] getNet] $::env(CTS_BALANCE_DEPTH)
+
+# ----------------------------------------------------------------------------
+# Macros onto the register tree
+# ----------------------------------------------------------------------------
+
+# Each SRAM gets a chain of clock buffers beside its clock pins, fed from
+# the nearest net of the free-running tree that arrives at least two steps
+# early, and long enough to bring the SRAM to the mean register arrival.
+# Nets behind a clock gate are never used, so no SRAM is gated.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc late_arrival {iterms} {
+  set latest -inf
+  foreach iterm $iterms {
+    set latest [expr {max($latest, [get_property [sta_pin $iterm] arrival_max_rise])}]
+  }
+  return $latest
+}
+
+set arrivals {}
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction==input"] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[get_property $pin is_clock] && abs($arrival) < 1e6} {
+    lappend arrivals $arrival
+  }
+}
+set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+set feeds {}
+set frontier [list [[$block findBTerm clk] getNet]]
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    lappend feeds $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  set frontier $next
+}
+
+set groups {}
+foreach iterm $macro_pins {
+  dict lappend groups [$iterm getInst] $iterm
+}
+set step $::env(CTS_DELAY_STEP)
+dict for {inst pins} $groups {
+  lassign [[lindex $pins 0] getAvgXY] found x y
+  set best NULL
+  set best_distance inf
+  foreach net $feeds {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [late_arrival [list $driver]] > $target - 2 * $step} continue
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+
+  set name [string map {. _} [$inst getName]]_clk
+  set box [$inst getBBox]
+  set side [expr {$x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
+  set location [list [expr {($x + $side * 3 * $dbu) / double($dbu)}] [expr {$y / double($dbu)}]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)] ${name}_buffer]
+  set net [odb::dbNet_create $block $name]
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  $buffer setLocation {*}[lmap value $location {expr {round($value * $dbu)}}]
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+
+  # Delay buffers go in at the head of the chain while the SRAM is a full
+  # step early.
+  set count 1
+  for {set round 0} {$round < 4} {incr round} {
+    set gap [expr {$target - [late_arrival $pins]}]
+    set more [expr {int(floor($gap / $step + 0.25))}]
+    if {$more <= 0} break
+    set head [sta_pin [$buffer findITerm A]]
+    for {set i 0} {$i < $more} {incr i} {
+      insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -net [get_nets -of_objects $head] -load_pins $head \
+        -location $location -buffer_name ${name}_delay -net_name ${name}_delay
+    }
+    incr count $more
+    estimate_parasitics -placement
+  }
+  puts [format "cts: %s from %s through %d buffers, %.0f ps against a mean of %.0f ps" [$inst getName] \
+    [$best getName] $count [late_arrival $pins] $target]
+}
+
+# ----------------------------------------------------------------------------
+# Constraints after the tree
+# ----------------------------------------------------------------------------
+
+read_constraints func
+estimate_parasitics -placement
+
+proc report_tree {label} {
+  global reports
+  foreach corner {ss ff} {
+    report_clock_latency -scenes $corner > $reports/8_cts_latency_${label}_$corner.txt
+    report_clock_skew -setup -scenes $corner >> $reports/8_cts_latency_${label}_$corner.txt
+  }
+}
+report_tree tree
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+global_connect
+
+detailed_placement
+check_placement -verbose
+write_db $out/8_cts.odb
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_tree final
+report_design_area
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+set paths "-format full_clock_expanded -fields {fanout cap slew}"
+report_checks -path_delay max {*}$paths -group_path_count 20 -endpoint_path_count 1 -scenes ss > $reports/8_cts_setup.txt
+report_checks -path_delay min {*}$paths -group_path_count 20 -endpoint_path_count 1 -scenes ff > $reports/8_cts_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/8_cts_electrical.txt

@@ -1,0 +1,78 @@
+# ============================================================================
+# route.tcl                Global and detailed routing, then fill
+# ============================================================================
+
+set checkpoint 8_cts.odb
+source flow/backend.tcl
+read_constraints func
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# An overflow left after the congestion iterations stops the stage
+# (GRT-0116), so detailed routing never starts on a congested layout.
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(GRT_ADJUSTMENT)
+global_route -congestion_iterations 100 -congestion_report_file $reports/9_congestion.rpt -verbose
+write_db $out/9_1_grt.odb
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/9_congestion_repair.rpt
+global_connect
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+set paths "-format full_clock_expanded -fields {fanout cap slew}"
+report_checks -path_delay max {*}$paths -group_path_count 20 -endpoint_path_count 1 -scenes ss > $reports/9_grt_setup.txt
+report_checks -path_delay min {*}$paths -group_path_count 20 -endpoint_path_count 1 -scenes ff > $reports/9_grt_hold.txt
+write_db $out/9_2_repair.odb
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+# The kit's LEF has no antenna rules, so this normally finds nothing.
+if {[check_antennas]} {
+  repair_antennas
+  detailed_placement
+  global_route -start_incremental
+  global_route -end_incremental
+}
+
+detailed_route -output_drc $reports/9_route_drc.rpt -verbose 1
+write_db $out/9_3_droute.odb
+
+set markers 0
+if {[file exists $reports/9_route_drc.rpt]} {
+  set file [open $reports/9_route_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+}
+puts "route: $markers DRC markers after detailed route"
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $out/9_route.odb
