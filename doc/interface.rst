@@ -290,7 +290,8 @@ The effect of each reset alone on every port and register is given below.
        test=core_reset (r03).
      - Unaffected.
    * - ``m_axis_tvalid``, ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tuser``
-     - ``m_axis_tvalid`` low within four ``clk`` cycles and during the reset.
+     - ``m_axis_tvalid`` and ``m_axis_tlast`` low within four ``clk`` cycles
+       and during the reset.
        A weight set in progress ends without ``m_axis_tlast``, and the sink
        must drop it. The FIFO is emptied, and all PRGs in the banks or the
        engine are dropped.

@@ -62,9 +62,8 @@ while {[llength $loads] > $fanout} {
     set points [lmap load $group {centre $load}]
     set x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
-    set name "scan_en_tree_${level}_$count"
-    set inst [odb::dbInst_create $block $buffer $name]
-    set net  [odb::dbNet_create $block $name]
+    set inst [odb::dbInst_create $block $buffer "scan_en_buffer_${level}_$count"]
+    set net  [odb::dbNet_create $block "scan_en_${level}_$count"]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     [$inst findITerm Y] connect $net

@@ -149,15 +149,27 @@ module pwc_outfifo (
     end
   end
 
+  // tlast is reset with tvalid, so that no control output is unknown after
+  // reset.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      m_axis_tlast <= 1'b0;
+    end else if (!m_axis_tvalid | m_axis_tready) begin
+      if (skid_valid) begin
+        m_axis_tlast <= skid_last;
+      end else if (inflight) begin
+        m_axis_tlast <= inflight_last;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!m_axis_tvalid | m_axis_tready) begin
       if (skid_valid) begin
         m_axis_tdata <= skid_data;
-        m_axis_tlast <= skid_last;
         m_axis_tuser <= skid_user;
       end else if (inflight) begin
         m_axis_tdata <= ram_rdata;
-        m_axis_tlast <= inflight_last;
         m_axis_tuser <= slot_user[inflight_slot];
       end
     end else if (inflight) begin
