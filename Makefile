@@ -199,6 +199,12 @@ signoff-early: $(OUT)/6_stitch.odb
 
 test: model-test signoff-ci ci-flow signoff-early
 
+# Full rebuild to GDS, the whole sign-off run and the own checks. The own
+# checks run even when the sign-off fails, so that every miss is listed.
+.PHONY: signoff
+signoff: finish
+	status=0; $(SIGNOFF) || status=1; $(MAKE) --no-print-directory checks || status=1; exit $$status
+
 clean-flow:
 	rm -rf $(OUT)
 

@@ -20,4 +20,5 @@ r01    afc8cce   synthesis, LANES    \-        \-        \-      \-         \-  
 r02    afc8cce   detailed placement  -1.13     -1.13     \-      \-         \-     8,938        r02_first_placement.rst
 r03    5f6bd95   bench, mutants,     \-        \-        \-      \-         \-     \-           r03_function_signoff.rst
                  coverage
+r04    eab4975   global route        +0.10     0         +8.04   0          \-     \-           r04_clock_tree_and_route.rst
 =====  ========  ==================  ========  ========  ======  =========  =====  ===========  ============================
