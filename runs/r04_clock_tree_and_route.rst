@@ -7,9 +7,10 @@
 r04 First clock tree and global route
 =====================================
 
-The placed database of r02 was taken through ``flow/cts.tcl`` and the global
-route of ``flow/route.tcl`` at commit ``eab4975``, on 8 threads. Detailed
-routing was started and had not finished when this record was written.
+The placed database of r02 was taken through ``flow/cts.tcl`` and
+``flow/route.tcl`` at commit ``eab4975``, on 8 threads, to a detailed route
+without router markers. The ECO stage had started and not finished when this
+record was written.
 
 1 Clock tree
 ============
@@ -62,8 +63,16 @@ route estimates, setup was +0.10 ps at SS and hold +8.04 ps at FF::
 3 Detailed route
 ================
 
-The first detailed routing pass left 10,246 markers, the first optimization
-iteration 1,151 and the second 718. The route, the ECO stage, GDS and the
-full sign-off run were not reached in this run. The scan_en tree of this
-database gives each buffer and its net the same name, which the gate-level
-checks reject; the names are fixed in ``flow/global.tcl`` for the next run.
+The first detailed routing pass left 10,246 markers, and the optimization
+iterations took them to 1,151, 718, 13 and then none, in 60 minutes on 8
+threads. The routed database is ``build/pwc/9_route.odb``.
+
+Timing on the extracted routed database is not recorded here. The scan_en
+tree of this database gives each buffer and its net the same name, so
+``read_spef`` could not place the parasitics of those nets::
+
+    [WARNING STA-1652] build/pwc/9_route.spef line 314836, pin scan_en_tree_0_242:165 not found.
+
+The names are fixed in ``flow/global.tcl`` (commit ``4b06e1e``) for the next
+run, which must start again from global placement. The ECO stage, GDS, the
+hand-off views and the full sign-off run were not reached.

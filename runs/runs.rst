@@ -10,7 +10,8 @@ Runs
 Each row is one run of the flow or of the sign-off command that decided
 something. Slack is at SS in ps, hold at FF in ps, and area is the
 standard-cell and macro area of the database reached. A dash marks a figure
-that the run did not produce.
+that the run did not produce. The slack of r04 is from the global route
+estimates, and its DRC count is the detailed router's markers.
 
 =====  ========  ==================  ========  ========  ======  =========  =====  ===========  ============================
 Run    Commit    Stage reached       WNS       TNS       Hold    Overflow   DRC    Area (um2)   Record
@@ -20,5 +21,5 @@ r01    afc8cce   synthesis, LANES    \-        \-        \-      \-         \-  
 r02    afc8cce   detailed placement  -1.13     -1.13     \-      \-         \-     8,938        r02_first_placement.rst
 r03    5f6bd95   bench, mutants,     \-        \-        \-      \-         \-     \-           r03_function_signoff.rst
                  coverage
-r04    eab4975   global route        +0.10     0         +8.04   0          \-     \-           r04_clock_tree_and_route.rst
+r04    eab4975   detailed route      +0.10     0         +8.04   0          0      \-           r04_clock_tree_and_route.rst
 =====  ========  ==================  ========  ========  ======  =========  =====  ===========  ============================

@@ -31,7 +31,7 @@ No figure comes from a routed and extracted layout yet.
 | Clock insertion and skew at SS and FF | 350 ps, 80 ps | SS 399.4 ps and 106.6 ps (missed), FF 239.1 ps and 55.8 ps, placement estimates | r04 |
 | Vt mix by cell count | RVT >= 35%, SLVT <= 25% | 97.9% RVT, 0% SLVT at placement | r02 |
 | Outline | 3:2, 54% starting utilization | 157.626 x 105.030 um die, 54.01% | r02 |
-| Signal layers | M1 to M7 | M2 to M7, global route with no overflow | r04 |
+| Signal layers | M1 to M7 | M2 to M7, global route with no overflow, detailed route with no router markers | r04 |
 | Static IR drop per rail | 3% | not run | |
 | Throughput | 512 cycles per PRG | 313 | r03 |
 | Size | about 48,000 cells | 45,661 synthesized, 48,021 placed | r01, r02 |
@@ -52,9 +52,11 @@ the sign-off checks equiv, gatesim, structure and crossings pass. The own checks
 latency (18 cycles, `make check-loop`), scan shift through all eight chains
 (`make check-scan`) and starting utilization (`make check-util`).
 
-Open: the clock tree misses insertion and skew at SS (r04); detailed routing,
-the ECO stage, GDS, the hand-off views and the full sign-off run in both modes
-have not been completed, and with them routed timing, IR drop, DRC and LVS.
+Open: the clock tree misses insertion and skew at SS (r04); the ECO stage,
+GDS, the hand-off views and the full sign-off run in both modes have not been
+completed, and with them extracted timing, IR drop, DRC and LVS. The first
+detailed route (r04) has no router markers, but its extracted timing is not
+usable because of a naming fault since fixed.
 `make signoff` (rebuild to GDS, the whole sign-off run and the own checks)
 exists but has not been run to its end.
 RTL freeze has not been declared. Four mutant survivors change no port and
