@@ -16,8 +16,8 @@ read_spef -corner ff $::env(SPEF)
 # Violations
 # ----------------------------------------------------------------------------
 
-set setup_slack [sta::worst_slack_cmd max]
-set hold_slack  [sta::worst_slack_cmd min]
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set slew_count  [sta::max_slew_violation_count]
 set cap_count   [sta::max_capacitance_violation_count]
 puts [format "eco: $mode before, setup %.2f ps, hold %.2f ps, %d slew and %d capacitance violations" \
