@@ -22,4 +22,5 @@ r02    afc8cce   detailed placement  -1.13     -1.13     \-      \-         \-  
 r03    5f6bd95   bench, mutants,     \-        \-        \-      \-         \-     \-           r03_function_signoff.rst
                  coverage
 r04    eab4975   detailed route      +0.10     0         +8.04   0          0      \-           r04_clock_tree_and_route.rst
+r05    4b06e1e   own checks          \-        \-        \-      \-         \-     \-           r05_own_checks.rst
 =====  ========  ==================  ========  ========  ======  =========  =====  ===========  ============================
