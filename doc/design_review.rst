@@ -13,7 +13,8 @@ Emersonite-PWC Design Review
 The plan was reviewed before design work, and each finding below came with a
 failing case and led to a change of the plan. R1 to R12 come from the first
 review. S1 to S5 come from a second review, which found its cases by reading
-the plan and the requirements and ran nothing.
+the plan and the requirements and ran nothing. D1 to D3 were found later by
+the project's own checks.
 
 .. list-table::
    :header-rows: 1
@@ -175,6 +176,27 @@ the plan and the requirements and ran nothing.
      - Two more ``clk`` flops without asynchronous reset follow the
        synchronizer, so assertion and release are both synchronous and timed.
      - test=core_reset, static timing of the reset tree
+   * - D1
+     - Found in the design by the four-state check: ``m_axis_tlast`` had no
+       reset and was unknown from reset until the first weight beat.
+     - medium
+     - ``m_axis_tlast`` is reset with ``m_axis_tvalid``.
+     - ``make check-x`` (r05)
+   * - D2
+     - Found by the mutant check's reference run: Yosys read an indexed
+       part-select on the left-hand side in ``pwc_seq`` so that the alpha
+       word lost its upper element, and every bench run failed on that
+       reading while Verilator's passed.
+     - high
+     - The alpha word is written with fixed part-selects.
+     - signoff mutants reference run, gatesim on the synthesized netlist (r03)
+   * - D3
+     - Found by the gate-level checks: the scan_en tree gave each buffer and
+       its net the same name, which the written netlist and ``read_spef``
+       reject.
+     - medium
+     - Buffers and nets of the tree are named apart.
+     - signoff structure and gatesim on the next layout (not run yet)
 
 2 Status
 ========
@@ -194,7 +216,8 @@ R2 to R8  bench runs in the table above          pass (r03)
 S1 to S5  bench runs in the table above          pass (r03)
 S5        static timing of the reset tree        met at placement with ideal clocks (r02)
 R11       floorplan check in CI                  passes (r02)
-R11       global-route overflow                  not run yet
+R11       global-route overflow                  none (r04)
 R12       ``FIGURE cycles_per_prg``, cell count  313 cycles (r03), ``LANES`` = 2 (r01)
-R9, R10   clock tree report at SS and FF         waiting for the clock tree
+R9, R10   clock tree report at SS and FF         FF met, SS missed: 399.4 ps insertion
+                                                 and 106.6 ps skew (r04)
 ========  =====================================  ========================================
