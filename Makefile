@@ -70,8 +70,7 @@ $(OUT)/cts.md5:       $(OUT)/7_place.odb flow/cts.tcl $(SDC) $(BACK) FORCE
 	$(call stamp,$(BACKEND_SETTINGS) $(CTS_SETTINGS))
 $(OUT)/route.md5:     $(OUT)/8_cts.odb flow/route.tcl $(SDC) $(BACK) FORCE
 	$(call stamp,$(BACKEND_SETTINGS) $(ROUTE_SETTINGS))
-$(OUT)/eco.md5:       $(OUT)/9_route.odb $(OUT)/9_route.spef flow/eco.tcl flow/extract.tcl scripts/vt_mix.tcl \
-                      $(SDC) $(BACK) FORCE
+$(OUT)/eco.md5:       $(OUT)/9_route.odb $(OUT)/9_route.spef flow/eco.tcl scripts/vt_mix.tcl $(SDC) $(BACK) FORCE
 	$(call stamp,$(BACKEND_SETTINGS) $(ROUTE_SETTINGS))
 $(OUT)/finish.md5:    $(OUT)/10_eco.odb flow/finish.tcl $(SDC) $(BACK) FORCE
 	$(call stamp,$(BACKEND_SETTINGS))
@@ -112,12 +111,12 @@ $(OUT)/9_route.odb: $(OUT)/route.md5
 	$(BACKEND) flow/route.tcl 2>&1 | tee $(LOG)/9_route.log
 
 $(OUT)/10_eco.odb: $(OUT)/eco.md5
-	CHECKPOINT=9_route.odb SPEF=$(OUT)/9_route.spef MODE=func RESULT=10_1_func.odb \
+	CHECKPOINT=9_route.odb SPEF=$(OUT)/9_route.spef PASS=func RESULT=10_1_func.odb \
 	  $(BACKEND) flow/eco.tcl 2>&1 | tee $(LOG)/10_eco_func.log
-	CHECKPOINT=10_1_func.odb CORNER=ss SPEF=$(OUT)/10_1_func.spef \
-	  $(BACKEND) flow/extract.tcl 2>&1 | tee $(LOG)/10_extract.log
-	CHECKPOINT=10_1_func.odb SPEF=$(OUT)/10_1_func.spef MODE=shift RESULT=10_eco.odb \
+	CHECKPOINT=10_1_func.odb SPEF=$(OUT)/9_route.spef PASS=shift RESULT=10_2_shift.odb \
 	  $(BACKEND) flow/eco.tcl 2>&1 | tee $(LOG)/10_eco_shift.log
+	CHECKPOINT=10_2_shift.odb PASS=route RESULT=10_eco.odb \
+	  $(BACKEND) flow/eco.tcl 2>&1 | tee $(LOG)/10_eco_route.log
 	-VT_DB=$@ $(OPENROAD) scripts/vt_mix.tcl 2>&1 | tee $(RPT)/10_eco_vt.txt
 
 $(OUT)/final.odb: $(OUT)/finish.md5
@@ -212,7 +211,7 @@ clean-flow:
 # Own checks
 # ----------------------------------------------------------------------------
 
-.PHONY: picture check-clock check-scan check-x check-loop check-util checks
+.PHONY: picture check-clock check-scan check-x check-loop check-util check-vt checks
 
 CHECKS         := build/checks
 PYTHON         ?= python3
@@ -261,10 +260,18 @@ check-util:
 	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS)/check_util.log \
 	  | grep -E '^FAIL|^PASS  (utilization|outline):|^check_floorplan:'
 
+# Vt mix of the newest database
+VT_CHECK_DB    := $(firstword $(wildcard $(OUT)/final.odb $(OUT)/10_eco.odb $(OUT)/9_route.odb $(OUT)/8_cts.odb \
+                    $(OUT)/7_place.odb) $(OUT)/final.odb)
+
+check-vt:
+	@mkdir -p $(CHECKS)
+	VT_DB=$(VT_CHECK_DB) $(OPENROAD) scripts/vt_mix.tcl 2>&1 | tee $(CHECKS)/vt_mix.log
+
 # The clock check needs a tree, so it is left out until 8_cts.odb exists.
 checks:
 	@status=0; summary=""; \
-	targets="check-util check-x check-loop check-scan picture"; \
+	targets="check-util check-vt check-x check-loop check-scan picture"; \
 	if [ -n "$(CLOCK_DB)" ]; then targets="$$targets check-clock"; \
 	else summary="NOTE  check-clock: no database after clock tree synthesis yet"$$'\n'; fi; \
 	for target in $$targets; do \

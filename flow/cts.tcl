@@ -85,7 +85,7 @@ write_db $out/8_1_tree.odb
 set box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
 set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu + 2.0}]
-insert_buffer -net clk -buffer_cell $::env(CTS_ROOT_BUFFER) -buffer_name clk_entry -net_name clk_entry \
+insert_buffer -net clk -buffer_cell $::env(CTS_ROOT_BUFFER) -buffer_name clk_entry -net_name clk_entry_net \
   -location [list $pin_x $pin_y]
 
 # ----------------------------------------------------------------------------
@@ -141,7 +141,7 @@ proc add_delay {iterm count} {
   for {set i 0} {$i < $count} {incr i} {
     insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -net [get_nets -of_objects $pin] -load_pins $pin \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clock_delay \
-      -net_name clock_delay
+      -net_name clock_delay_net
   }
 }
 
@@ -273,19 +273,21 @@ dict for {inst pins} $groups {
   estimate_parasitics -placement
 
   # Delay buffers go in at the head of the chain while the SRAM is a full
-  # step early.
+  # step early, with the step measured on the buffers already added.
   set count 1
-  for {set round 0} {$round < 4} {incr round} {
-    set gap [expr {$target - [late_arrival $pins]}]
-    set more [expr {int(floor($gap / $step + 0.25))}]
+  set per_buffer $step
+  for {set round 0} {$round < 6} {incr round} {
+    set arrival [late_arrival $pins]
+    set more [expr {int(floor(($target - $arrival) / $per_buffer + 0.25))}]
     if {$more <= 0} break
     set head [sta_pin [$buffer findITerm A]]
     for {set i 0} {$i < $more} {incr i} {
       insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -net [get_nets -of_objects $head] -load_pins $head \
-        -location $location -buffer_name ${name}_delay -net_name ${name}_delay
+        -location $location -buffer_name ${name}_delay -net_name ${name}_delay_net
     }
-    incr count $more
     estimate_parasitics -placement
+    set per_buffer [expr {max(5.0, ([late_arrival $pins] - $arrival) / $more)}]
+    incr count $more
   }
   puts [format "cts: %s from %s through %d buffers, %.0f ps against a mean of %.0f ps" [$inst getName] \
     [$best getName] $count [late_arrival $pins] $target]

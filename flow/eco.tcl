@@ -2,30 +2,76 @@
 # eco.tcl                  Timing ECO on the routed database
 # ============================================================================
 
-# The stage runs once in each mode, since the two modes' constraints can't
-# share a session. The shift pass repairs hold between the fabric and the
-# core registers, which share clk only in test mode.
+# The stage runs as three passes: a repair in each mode, since the two
+# modes' constraints can't share a session, and then the routing of what
+# they changed. The shift pass repairs hold between the fabric and the core
+# registers, which share clk only in test mode. The detailed router runs in
+# a session of its own, because after a repair in the same session it
+# stopped on a Tcl error once its post-processing was done.
 set checkpoint $::env(CHECKPOINT)
-set mode       $::env(MODE)
+set pass       $::env(PASS)
 source flow/backend.tcl
-read_constraints $mode
-read_spef -corner ss $::env(SPEF)
-read_spef -corner ff $::env(SPEF)
+
+proc unrouted_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+
+if {$pass eq "route"} {
+  set unrouted [unrouted_nets]
+  puts "eco: $unrouted nets to route"
+  if {$unrouted} {
+    set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+    detailed_route -output_drc $reports/10_eco_drc.rpt -verbose 1
+
+    set markers 0
+    set file [open $reports/10_eco_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+    puts "eco: $markers DRC markers after detailed route"
+  }
+  set fillers 0
+  foreach inst [$block getInsts] {
+    if {[string match FILLER* [[$inst getMaster] getName]]} {
+      incr fillers
+    }
+  }
+  if {!$fillers} {
+    filler_placement $::env(FILL_CELLS)
+  }
+  global_connect
+  check_placement -verbose
+  write_db $out/$::env(RESULT)
+  exit
+}
 
 # ----------------------------------------------------------------------------
 # Violations
 # ----------------------------------------------------------------------------
 
+read_constraints $pass
+read_spef -corner ss $::env(SPEF)
+read_spef -corner ff $::env(SPEF)
+
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set slew_count  [sta::max_slew_violation_count]
 set cap_count   [sta::max_capacitance_violation_count]
-puts [format "eco: $mode before, setup %.2f ps, hold %.2f ps, %d slew and %d capacitance violations" \
-  $setup_slack $hold_slack $slew_count $cap_count]
+puts [format "eco: %s, setup %.2f ps, hold %.2f ps, %d slew and %d capacitance violations" \
+  $pass $setup_slack $hold_slack $slew_count $cap_count]
 
-set hold_margin $::env(HOLD_MARGIN)
-if {$setup_slack >= 0 && $hold_slack >= $hold_margin && $slew_count == 0 && $cap_count == 0} {
-  puts "eco: nothing to repair in $mode"
+if {$setup_slack >= 0 && $hold_slack >= 0 && !$slew_count && !$cap_count} {
+  puts "eco: nothing to repair in $pass"
   write_db $out/$::env(RESULT)
   exit
 }
@@ -54,7 +100,7 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # Cells that kept their master and place are locked, so that the legalizer
 # moves only the new and the resized ones.
@@ -96,26 +142,8 @@ dict for {name net} $changed {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $changed] nets rerouted"
+puts "eco: [dict size $changed] nets to reroute"
 
-global_route -end_incremental -congestion_report_file $reports/10_eco_${mode}_congestion.rpt
-
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-detailed_route -output_drc $reports/10_eco_${mode}_drc.rpt -verbose 1
-
-set markers 0
-if {[file exists $reports/10_eco_${mode}_drc.rpt]} {
-  set file [open $reports/10_eco_${mode}_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type} [read $file]]
-  close $file
-}
-puts "eco: $markers DRC markers after detailed route"
-
-# ----------------------------------------------------------------------------
-# Fill
-# ----------------------------------------------------------------------------
-
-filler_placement $::env(FILL_CELLS)
+global_route -end_incremental -congestion_report_file $reports/10_eco_${pass}_congestion.rpt
 global_connect
-check_placement -verbose
 write_db $out/$::env(RESULT)

@@ -14,6 +14,7 @@ read_constraints func
 # (GRT-0116), so detailed routing never starts on a congested layout.
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(GRT_ADJUSTMENT)
+set_global_routing_layer_adjustment M2 $::env(GRT_M2_ADJUSTMENT)
 global_route -congestion_iterations 100 -congestion_report_file $reports/9_congestion.rpt -verbose
 write_db $out/9_1_grt.odb
 
@@ -49,16 +50,16 @@ write_db $out/9_2_repair.odb
 # Detailed route
 # ----------------------------------------------------------------------------
 
-# The kit's LEF has no antenna rules, so this normally finds nothing.
-if {[check_antennas]} {
-  repair_antennas
-  detailed_placement
-  global_route -start_incremental
-  global_route -end_incremental
-}
+# The kit has neither antenna rules nor a diode cell, so the repair finds
+# nothing to do. A violation after detailed routing stops the stage.
+repair_antennas
 
 detailed_route -output_drc $reports/9_route_drc.rpt -verbose 1
 write_db $out/9_3_droute.odb
+
+if {[check_antennas -report_file $reports/9_antenna.txt]} {
+  error "route: antenna violations after detailed route"
+}
 
 set markers 0
 if {[file exists $reports/9_route_drc.rpt]} {

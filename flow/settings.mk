@@ -118,10 +118,11 @@ PLACE_SETTINGS := PLACE_DENSITY SCAN_EN_FANOUT SCAN_EN_BUFFER SCAN_CHAINS SETUP_
 # ----------------------------------------------------------------------------
 
 # The back-end stages load the slow and the fast corner together. The SRAM
-# macros have a single typical view, which serves both.
-export BACKEND_THREADS := 8
-export SS_LIB_FILES   := $(call corner_libs,SS,$(FLOW_VT)) $(MACRO_LIBS)
-export FF_LIB_FILES   := $(call corner_libs,FF,$(FLOW_VT)) $(MACRO_LIBS)
+# macros have a single typical view, which serves both. The stages run on
+# a fixed thread count, so that runs repeat exactly.
+export BACKEND_THREADS   := 8
+export SS_LIB_FILES      := $(call corner_libs,SS,$(FLOW_VT)) $(MACRO_LIBS)
+export FF_LIB_FILES      := $(call corner_libs,FF,$(FLOW_VT)) $(MACRO_LIBS)
 
 BACKEND_SETTINGS := DESIGN BACKEND_THREADS SS_LIB_FILES FF_LIB_FILES TECH_LEF CELL_LEFS MACRO_LEFS \
   DONT_USE SET_RC_TCL
@@ -130,17 +131,19 @@ BACKEND_SETTINGS := DESIGN BACKEND_THREADS SS_LIB_FILES FF_LIB_FILES TECH_LEF CE
 # Clock tree
 # ----------------------------------------------------------------------------
 
-export CTS_BUFFERS    := BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-export CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
-export CTS_WIRE_LAYER := M5
-export CTS_SINK_CLUSTER := 60
+# Clock buffers are LVT. A leaf cluster of 60 registers keeps the engine
+# subtree at four levels below its gate.
+export CTS_BUFFERS       := BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_ROOT_BUFFER   := BUFx16f_ASAP7_75t_L
+export CTS_WIRE_LAYER    := M5
+export CTS_SINK_CLUSTER  := 60
 export CTS_SINK_DIAMETER := 80
-export CTS_MACRO_BUFFER := BUFx8_ASAP7_75t_L
-export CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_L
-export CTS_DELAY_STEP := 25
+export CTS_MACRO_BUFFER  := BUFx8_ASAP7_75t_L
+export CTS_DELAY_BUFFER  := BUFx4_ASAP7_75t_L
+export CTS_DELAY_STEP    := 25
 export CTS_BALANCE_DEPTH := 2
-export HOLD_MARGIN    := 8
-export CTS_SETUP_MARGIN := 10
+export HOLD_MARGIN       := 12
+export CTS_SETUP_MARGIN  := 10
 
 CTS_SETTINGS := CTS_BUFFERS CTS_ROOT_BUFFER CTS_WIRE_LAYER CTS_SINK_CLUSTER CTS_SINK_DIAMETER CTS_MACRO_BUFFER \
   CTS_DELAY_BUFFER CTS_DELAY_STEP CTS_BALANCE_DEPTH \
@@ -150,18 +153,22 @@ CTS_SETTINGS := CTS_BUFFERS CTS_ROOT_BUFFER CTS_WIRE_LAYER CTS_SINK_CLUSTER CTS_
 # Routing
 # ----------------------------------------------------------------------------
 
-export GRT_ADJUSTMENT := 0.25
-export FILL_CELLS     := $(foreach vt,$(FLOW_VT),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+# M2 carries most pin access, and the first detailed-route pass left 3,300
+# end-of-line and 1,100 short markers there at the uniform 0.25.
+export GRT_ADJUSTMENT    := 0.25
+export GRT_M2_ADJUSTMENT := 0.45
+export FILL_CELLS        := $(foreach vt,$(FLOW_VT),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
-ROUTE_SETTINGS := SIGNAL_LAYERS CLOCK_LAYERS GRT_ADJUSTMENT FILL_CELLS HOLD_MARGIN
+ROUTE_SETTINGS := SIGNAL_LAYERS CLOCK_LAYERS GRT_ADJUSTMENT GRT_M2_ADJUSTMENT FILL_CELLS HOLD_MARGIN
 
 # ----------------------------------------------------------------------------
 # Extraction and views
 # ----------------------------------------------------------------------------
 
-export RCX_RULES      := $(PLATFORM_DIR)/rcx_patterns.rules
-export KLAYOUT_TECH   := $(PLATFORM_DIR)/KLayout/asap7.lyt
-export CELL_GDS       := $(foreach vt,$(FLOW_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-export GDS_ALLOW_EMPTY := fakeram_.* fakeregfile_.*
+# The kit has no layout for the SRAM macros, which stay empty in the GDS.
+export RCX_RULES         := $(PLATFORM_DIR)/rcx_patterns.rules
+export KLAYOUT_TECH      := $(PLATFORM_DIR)/KLayout/asap7.lyt
+export CELL_GDS          := $(foreach vt,$(FLOW_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export GDS_ALLOW_EMPTY   := fakeram_.* fakeregfile_.*
 
 FINISH_SETTINGS := RCX_RULES KLAYOUT_TECH CELL_GDS GDS_ALLOW_EMPTY

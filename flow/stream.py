@@ -8,6 +8,7 @@ import sys
 
 import pya
 
+# design_def and out_gds come from klayout -rd.
 design = os.environ["DESIGN"]
 
 # ----------------------------------------------------------------------------
@@ -25,7 +26,7 @@ options.lefdef_config.lef_files = (
 )
 
 layout = pya.Layout()
-layout.read(design_def, options)  # noqa: F821 (set by klayout -rd)
+layout.read(design_def, options)
 top = layout.cell(design)
 
 # ----------------------------------------------------------------------------
@@ -65,6 +66,6 @@ for cell in final.top_cells():
         print(f"stream: ERROR orphan cell {cell.name}")
         errors += 1
 
-final.write(out_gds)  # noqa: F821 (set by klayout -rd)
-print(f"stream: {out_gds} written, {errors} errors")  # noqa: F821
+final.write(out_gds)
+print(f"stream: {out_gds} written, {errors} errors")
 sys.exit(1 if errors else 0)
