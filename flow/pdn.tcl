@@ -13,8 +13,6 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 
 set rail   $::env(RAIL_PITCH)
-set mesh   $::env(MESH_PITCH)
-set width  $::env(MESH_WIDTH)
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
@@ -26,9 +24,17 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(M6
 # The M8 straps lie in the gaps between M6 strap pairs (offset 2.7 on the
 # 5.4 um M6 pitch), so that the stacked vias from M5 pass M6 and M7 without
 # touching a strap of the other net. M7 keeps its tracks for signals.
-set half [expr {$mesh / 2.0 - $width}]
-add_pdn_stripe -grid core -layer M8 -width $width -spacing $half -pitch $mesh -offset 2.7
-add_pdn_stripe -grid core -layer M9 -width $width -spacing $half -pitch $mesh -offset 5.4
+# The M6 and M7 pads of those stacks are as tall as the M8 strap is wide.
+# M6.W.2 allows 0.64 um, and 1.6 um straps also left V7 cuts at their edges
+# without M7 enclosure, so M8 runs narrower at half the M9 pitch.
+set m8_width $::env(M8_WIDTH)
+set m8_pitch $::env(M8_PITCH)
+set m9_width $::env(M9_WIDTH)
+set m9_pitch $::env(M9_PITCH)
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2.0 - $m8_width}] \
+  -pitch $m8_pitch -offset 2.7
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2.0 - $m9_width}] \
+  -pitch $m9_pitch -offset 5.4
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -11,6 +11,41 @@ read_sdc constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+
+# buffer_ports leaves out clock inputs and inputs under case analysis, which
+# then reach the clock mux and the test logic directly. Each port that still
+# meets a cell other than a buffer gets one here. clk gets its entry buffer
+# after the tree.
+set block [ord::get_db_block]
+set added 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getName] eq "clk" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set pin [lindex [$bterm getBPins] 0]
+    set box [$pin getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set name [string map {[ _ ] _} [$bterm getName]]
+    insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) -location [list $x $y] \
+      -buffer_name port_buffer_$name -net_name port_net_$name
+    incr added
+  }
+}
+puts "place: $added more port buffers"
+
+# ----------------------------------------------------------------------------
 # Detailed placement
 # ----------------------------------------------------------------------------
 

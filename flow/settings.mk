@@ -96,10 +96,12 @@ FLOORPLAN_SETTINGS := DIE_AREA CORE_UTIL ASPECT CORE_MARGIN SITE MACRO_HALO INTA
 export RAIL_PITCH     := 0.54
 export M5_PITCH       := 5.4
 export M6_PITCH       := 5.4
-export MESH_WIDTH     := 1.6
-export MESH_PITCH     := 21.6
+export M8_WIDTH       := 0.6
+export M8_PITCH       := 10.8
+export M9_WIDTH       := 1.6
+export M9_PITCH       := 21.6
 
-PDN_SETTINGS := MACROS MACRO_HALO RAIL_PITCH M5_PITCH M6_PITCH MESH_WIDTH MESH_PITCH
+PDN_SETTINGS := MACROS MACRO_HALO RAIL_PITCH M5_PITCH M6_PITCH M8_WIDTH M8_PITCH M9_WIDTH M9_PITCH
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -110,8 +112,9 @@ export SCAN_EN_FANOUT := 24
 export SCAN_EN_BUFFER := BUFx4f_ASAP7_75t_R
 export SCAN_CHAINS    := 8
 export SETUP_MARGIN   := 0
+export PORT_BUFFER    := BUFx2_ASAP7_75t_R
 
-PLACE_SETTINGS := PLACE_DENSITY SCAN_EN_FANOUT SCAN_EN_BUFFER SCAN_CHAINS SETUP_MARGIN TIE_HI TIE_LO
+PLACE_SETTINGS := PLACE_DENSITY SCAN_EN_FANOUT SCAN_EN_BUFFER SCAN_CHAINS SETUP_MARGIN PORT_BUFFER TIE_HI TIE_LO
 
 # ----------------------------------------------------------------------------
 # Back end
@@ -131,13 +134,14 @@ BACKEND_SETTINGS := DESIGN BACKEND_THREADS SS_LIB_FILES FF_LIB_FILES TECH_LEF CE
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# Clock buffers are LVT. A leaf cluster of 60 registers keeps the engine
-# subtree at four levels below its gate.
+# Clock buffers are LVT. Leaf clusters of 30 registers within 40 um keep the
+# clock-pin slew under the 60 ps that sign-off allows at TT. Clusters of 60
+# within 80 um reached 86 ps there after routing.
 export CTS_BUFFERS       := BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CTS_ROOT_BUFFER   := BUFx16f_ASAP7_75t_L
 export CTS_WIRE_LAYER    := M5
-export CTS_SINK_CLUSTER  := 60
-export CTS_SINK_DIAMETER := 80
+export CTS_SINK_CLUSTER  := 30
+export CTS_SINK_DIAMETER := 40
 export CTS_MACRO_BUFFER  := BUFx8_ASAP7_75t_L
 export CTS_DELAY_BUFFER  := BUFx4_ASAP7_75t_L
 export CTS_DELAY_STEP    := 25

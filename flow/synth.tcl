@@ -31,6 +31,13 @@ if {[info exists ::env(LANES)] && $::env(LANES) ne ""} {
 read_slang --top $::env(DESIGN) --ignore-assertions {*}$parameters {*}$::env(RTL_FILES)
 hierarchy -check -top $::env(DESIGN)
 
+# Map arrays and case tables to flops before synth. Its memory pass drops
+# constant bit lanes and moves table registers to the data side, so the flop
+# names would no longer match the RTL bits.
+yosys proc -norom
+memory_collect
+memory_map
+
 # ----------------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------------

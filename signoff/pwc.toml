@@ -79,3 +79,11 @@ from   = ["rst_n"]
 to     = ["u_rst_sync.stage"]
 modes  = ["func"]
 reason = "core reset, asserted asynchronously and released through the two-flop reset synchronizer"
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+[[retimed]]
+registers = ["u_select.entry_valid"]
+reason    = "entry_valid[0] has no reset and only ever loads 1, so synthesis ties it to 1; candidate 0 of every PRG masks it"
