@@ -14,7 +14,7 @@ The plan was reviewed before design work, and each finding below came with a
 failing case and led to a change of the plan. R1 to R12 come from the first
 review. S1 to S5 come from a second review, which found its cases by reading
 the plan and the requirements and ran nothing. D1 to D3 were found later by
-the project's own checks.
+the project's own checks, and D4 to D7 by the first whole sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +196,37 @@ the project's own checks.
        reject.
      - medium
      - Buffers and nets of the tree are named apart.
-     - signoff structure and gatesim on the next layout (not run yet)
+     - signoff structure, gatesim and parasitics (r06)
+   * - D4
+     - Found by the sign-off run of r06: 43 ports met logic without a
+       buffer, because the flow never buffered ports.
+     - medium
+     - Placement buffers every port, and gives ``hclk`` and ``test_mode``,
+       which ``buffer_ports`` skips, a buffer of their own.
+     - signoff electrical (r07)
+   * - D5
+     - Found by the sign-off run of r06: the M6 and M7 pads of the M5 to M8
+       power via stacks were 1.5 um tall under 1.6 um M8 straps, against
+       0.64 um for M6 (M6.W.2), and V7 cuts at the strap edges lacked M7
+       enclosure (V7.M7.EN.1).
+     - high
+     - M8 straps are 0.6 um wide at a 10.8 um pitch, with full via arrays.
+     - signoff drc and ir (r07)
+   * - D6
+     - Found by the sign-off run of r06: leaf nets of 60 registers over up to
+       80 um gave clock pins 86 ps of slew at TT, against 60 ps.
+     - medium
+     - Leaf clusters of 30 registers within 40 um.
+     - signoff clocks, ``make check-clock`` (r07)
+   * - D7
+     - Found by the sign-off run of r06: Yosys's memory passes narrowed
+       ``u_norm.square_carry`` by its constant bit and moved two case-table
+       registers, so flop names no longer matched the RTL's bits and the
+       RTL match failed on 404 registers. The function was unchanged (equiv
+       and gatesim passed).
+     - medium
+     - Arrays and case tables are mapped to flops before ``synth``.
+     - signoff rtl (r07)
 
 2 Status
 ========

@@ -563,9 +563,9 @@ to ``hclk`` and makes the fabric resend the configuration after a core reset.
 ===========
 
 The outline is a 3:2 rectangle, wide east-west, sized for 54% utilization
-(Section 11.1). Until RTL freeze the flow sizes it from the netlist, and at
-first placement the die is 157.626 x 105.030 um with a core of 155.466 x
-102.870 um (r02). The outline is fixed at RTL freeze and then joins the
+(Section 11.1). The flow sizes it from the scan netlist, and at RTL freeze
+the die is 157.086 x 104.760 um (16,456 um2) with a core of 154.926 x
+102.600 um (r07). The outline is fixed from RTL freeze on and is to join the
 sign-off limits.
 
 The macros follow the data flow from west to east. Each macro has its pins on
@@ -688,19 +688,19 @@ macro area, over the core area. The macro area follows from the LEF sizes::
 
 The plan estimated about 5,200 um2 of cells at two lanes. For 54% utilization
 that needed (5,200 + 2,250) / 0.54 = 13,800 um2, a core of about 144 x 96 um.
-The first synthesis gives 6,035 um2 of standard cells (8,236 um2 with the
-macros at their Liberty area), and the scan swap raises the cell area to
-6,391 um2 (r02). The die is the 3:2 rectangle, and the core lies 1.08 um in
-from each of its edges. The derivation with the built figures is::
+The frozen RTL synthesizes to 45,090 cells and 5,979 um2 of standard cells
+(8,181 um2 with the macros at their Liberty area), and the scan swap raises
+the cell area to 6,335 um2 (r07). The die is the 3:2 rectangle, and the core
+lies 1.08 um in from each of its edges. The derivation with the built figures
+is::
 
-   (6,391 + 2,247) um2 / 0.54           = 15,997 um2
-   core on the row and site grid        = 155.466 x 102.870 um = 15,993 um2
-   die, ratio 1.5008                    = 157.626 x 105.030 um
-   utilization                          = 8,638 / 15,993 = 54.01%
+   (6,335 + 2,247) um2 / 0.54           = 15,893 um2
+   core on the row and site grid        = 154.926 x 102.600 um = 15,895 um2
+   die, ratio 1.4995                    = 157.086 x 104.760 um = 16,456 um2
+   utilization                          = 8,582 / 15,895 = 53.99%
 
-The cell area is 23% over the plan, so the core grows by 7 to 8% in each
-direction against the plan's 144 x 96 um. The placed netlist holds 48,021
-standard cells without the taps, repair buffers included (r02).
+The cell area is 22% over the plan, so the core grows by 7% in each direction
+against the plan's 144 x 96 um.
 
 11.2 Intake SRAM placement
 --------------------------
@@ -711,7 +711,7 @@ pins and the clock and scan corner. Side by side they take 42 um of height and
 2 x 16.72 + 8.01 = 41.45 um of width from the west core edge, with the channel
 between them for the intake wires and the pins of the western macro. The plan
 allowed stacking if the core at RTL freeze is at least 100 um high. The core
-is now 102.87 um high, so stacking would leave about 15 um, but the SRAMs stay
+is 102.60 um high at RTL freeze, so stacking would leave about 15 um, but the SRAMs stay
 side by side and the floorplan check holds them there. The intake pins sit on
 the west edge above the SRAMs, a span of about 28 um.
 

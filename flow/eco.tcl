@@ -99,7 +99,7 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # Cells that kept their master and place are locked, so that the legalizer

@@ -28,9 +28,11 @@ report_tns -min
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
+# Removing a buffer under the incremental router stopped the stage once with
+# an edge usage of 65535 (GRT-0229), so repair here only adds and resizes.
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/9_congestion_repair.rpt

@@ -11,7 +11,9 @@ Each row is one run of the flow or of the sign-off command that decided
 something. Slack is at SS in ps, hold at FF in ps, and area is the
 standard-cell and macro area of the database reached. A dash marks a figure
 that the run did not produce. The slack of r04 is from the global route
-estimates, and its DRC count is the detailed router's markers.
+estimates, and its DRC count is the detailed router's markers. From r06 on,
+slack and DRC are the sign-off command's, on the extracted layout and the
+kit's deck.
 
 =====  ========  ==================  ========  ========  ======  =========  =====  ===========  ============================
 Run    Commit    Stage reached       WNS       TNS       Hold    Overflow   DRC    Area (um2)   Record
@@ -23,4 +25,6 @@ r03    5f6bd95   bench, mutants,     \-        \-        \-      \-         \-  
                  coverage
 r04    eab4975   detailed route      +0.10     0         +8.04   0          0      \-           r04_clock_tree_and_route.rst
 r05    4b06e1e   own checks          \-        \-        \-      \-         \-     \-           r05_own_checks.rst
+r06    d3f1189   GDS, whole          +5.12     0         +10.83  0          77     8,929        r06_first_full_pass.rst
+                 sign-off
 =====  ========  ==================  ========  ========  ======  =========  =====  ===========  ============================
