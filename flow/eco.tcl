@@ -30,6 +30,55 @@ proc unrouted_nets {} {
 if {$pass eq "route"} {
   set unrouted [unrouted_nets]
   puts "eco: $unrouted nets to route"
+
+  # The router stopped once with DRT-1231 on an untouched pin beside a new
+  # hold buffer. Nets of every cell within two rows of a cell on an unrouted
+  # net are routed again as well.
+  set dbu  [$block getDbUnitsPerMicron]
+  set near [expr {round(1.08 * $dbu)}]
+  set bin  [expr {10 * $dbu}]
+  set zones {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} continue
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      set x0 [expr {[$box xMin] - $near}]
+      set y0 [expr {[$box yMin] - $near}]
+      set x1 [expr {[$box xMax] + $near}]
+      set y1 [expr {[$box yMax] + $near}]
+      for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+        for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+          dict lappend zones $bx,$by [list $x0 $y0 $x1 $y1]
+        }
+      }
+    }
+  }
+  set cleared 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set key "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]"
+    if {![dict exists $zones $key]} continue
+    set hit 0
+    foreach zone [dict get $zones $key] {
+      lassign $zone x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        set hit 1
+        break
+      }
+    }
+    if {!$hit} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+      }
+    }
+  }
+  puts "eco: $cleared neighbouring nets to route again"
+
   if {$unrouted} {
     set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
     detailed_route -output_drc $reports/10_eco_drc.rpt -verbose 1
