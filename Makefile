@@ -73,7 +73,7 @@ $(OUT)/route.md5:     $(OUT)/8_cts.odb flow/route.tcl $(SDC) $(BACK) FORCE
 $(OUT)/eco.md5:       $(OUT)/9_route.odb $(OUT)/9_route.spef flow/eco.tcl scripts/vt_mix.tcl $(SDC) $(BACK) FORCE
 	$(call stamp,$(BACKEND_SETTINGS) $(ROUTE_SETTINGS))
 $(OUT)/finish.md5:    $(OUT)/10_eco.odb flow/finish.tcl $(SDC) $(BACK) FORCE
-	$(call stamp,$(BACKEND_SETTINGS))
+	$(call stamp,$(BACKEND_SETTINGS) EAST_VSS_X)
 
 # ----------------------------------------------------------------------------
 # Stages

@@ -175,4 +175,7 @@ export KLAYOUT_TECH      := $(PLATFORM_DIR)/KLayout/asap7.lyt
 export CELL_GDS          := $(foreach vt,$(FLOW_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 export GDS_ALLOW_EMPTY   := fakeram_.* fakeregfile_.*
 
-FINISH_SETTINGS := RCX_RULES KLAYOUT_TECH CELL_GDS GDS_ALLOW_EMPTY
+# The further VSS strap over the FIFO SRAM, west edge in um (finish.tcl)
+export EAST_VSS_X        := 150.88
+
+FINISH_SETTINGS := RCX_RULES KLAYOUT_TECH CELL_GDS GDS_ALLOW_EMPTY EAST_VSS_X
