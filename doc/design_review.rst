@@ -233,21 +233,29 @@ the project's own checks, and D4 to D7 by the first whole sign-off run.
 
 All fixes are part of Emersonite-PWC Specification and Emersonite-PWC
 Interface. The testbench passes all twelve runs under the sign-off command,
-with 99.52% of lines and 98.99% of branches covered, and the mutant runs catch
-27 of 30 mutants and 19 of 20 control mutants (r03). The state of each
+with 99.52% of lines and 99.02% of branches covered, and the mutant runs catch
+27 of 30 mutants and 19 of 20 control mutants (r07). The state of each
 covering check is given below.
 
 ========  =====================================  ========================================
 Finding   Check                                  Status
 ========  =====================================  ========================================
 R1        loop assertion in ``pwc_seq``          active in all twelve bench runs, never
-                                                 failed (r03)
-R2 to R8  bench runs in the table above          pass (r03)
-S1 to S5  bench runs in the table above          pass (r03)
-S5        static timing of the reset tree        met at placement with ideal clocks (r02)
-R11       floorplan check in CI                  passes (r02)
-R11       global-route overflow                  none (r04)
-R12       ``FIGURE cycles_per_prg``, cell count  313 cycles (r03), ``LANES`` = 2 (r01)
-R9, R10   clock tree report at SS and FF         FF met, SS missed: 399.4 ps insertion
-                                                 and 106.6 ps skew (r04)
+                                                 failed (r07)
+R2 to R8  bench runs in the table above          pass (r07)
+S1 to S5  bench runs in the table above          pass (r07)
+S5        static timing of the reset tree        met in the whole sign-off (r07)
+R11       floorplan check in CI                  passes (r07)
+R11       global-route overflow                  none (r07)
+R12       ``FIGURE cycles_per_prg``, cell count  313 cycles, 45,090 cells (r07)
+R9, R10   clock tree report at SS and FF         met on the extracted layout: SS
+                                                 323.2 ps and 36.1 ps, FF 217.1 ps
+                                                 and 35.3 ps (r07)
+D1        ``make check-x``                       pass (r07)
+D2        gatesim, mutants reference run         pass (r07)
+D3        structure, gatesim, parasitics         pass (r06, r07)
+D4        signoff electrical                     pass (r07)
+D5        signoff drc and ir                     drc passes, IR drop 2.26% (r07)
+D6        signoff clocks                         38.2 ps at TT, pass (r07)
+D7        signoff rtl                            pass (r07)
 ========  =====================================  ========================================

@@ -10,33 +10,55 @@ Emersonite-PWC Integration
 1 Block
 =======
 
-Emersonite-PWC is a flat ASAP7 hard macro, level name ``pwc``. At first
-placement the die is 157.626 x 105.030 um with a core of 155.466 x 102.870 um
-(run r02, Emersonite-PWC Specification, Section 11.1). The outline follows the
-netlist until RTL freeze and is fixed then. The chip carries two instances,
-and each serves two 100 MHz carriers. The instances share no logic. Each has
-its own clock and reset pins, AHB-Lite select and interrupt. The flow has
-been run through detailed placement. The clock tree, routing and the views
-below have not been produced, so they remain planned.
+Emersonite-PWC is a flat ASAP7 hard macro, level name ``pwc``. The die is
+157.086 x 104.760 um with a core of 154.926 x 102.600 um, fixed at RTL freeze
+(run r07, Emersonite-PWC Specification, Section 11.1). The chip carries two
+instances, and each serves two 100 MHz carriers. The instances share no
+logic. Each has its own clock and reset pins, AHB-Lite select and interrupt.
+The block is routed and has had the whole sign-off (r07). It is not signed
+off, and its open items are listed in the README.
 
 2 Views
 =======
 
-The views below are to be built by the project's Makefile from a clean
-checkout (planned). None has been produced yet.
+``make views`` builds the views below into ``build/pwc/views/`` from the
+final database of the flow. Each Liberty model is written with its corner
+alone loaded and from the functional constraints without the port driving
+cells.
 
 ==================  ===========================================================
 View                Content
 ==================  ===========================================================
-GDS                 final layout of the routed block
-LEF                 abstract with signal pins, M9 supply pins and obstructions
-Liberty SS and FF   timing model of the block at SS (0.63 V, 100 C) and FF
-netlist             routed, scan-inserted Verilog netlist
-SPEF                parasitics extracted from the routed block
-SDC                 constraints of the ``func`` and ``shift`` modes
+``pwc.gds``         final layout, SRAM macros as empty cells named as in the
+                    kit
+``pwc.lef``         abstract with signal pins, M9 supply pins and obstructions
+``pwc_ss.lib``      timing model at SS (0.63 V, 100 C)
+``pwc_ff.lib``      timing model at FF
+``pwc.v``           routed, scan-inserted Verilog netlist
+``pwc_ss.spef``     parasitics extracted from the routed block (the kit has
+``pwc_ff.spef``     one set of rules, so both files are equal)
+``pwc_func.sdc``    constraints of the ``func`` and ``shift`` modes, with the
+``pwc_shift.sdc``   port budgets referred to a fixed register clock pin
 ==================  ===========================================================
 
-A one-page summary of the Vt mix and the clock tree goes with the views.
+The Vt mix and the clock tree of the routed block are summarized below
+(run r07). The clock figures are over all 4,721 sinks of ``clk``: flops,
+gated flops and SRAM clock pins, from the extracted layout without derates.
+
+==========================  =================================================
+Figure                      Value
+==========================  =================================================
+Standard cells              47,851 without taps and fill: 96.8% RVT, 3.2%
+                            LVT, no SLVT
+Clock tree                  LVT buffers from the ``clk`` pin, three clock
+                            gates, leaf clusters of 30 registers, SRAM clock
+                            pins on the register tree
+Insertion delay at SS       287.1 to 323.2 ps, skew 36.1 ps
+Insertion delay at FF       181.8 to 217.1 ps, skew 35.3 ps
+Clock-pin slew at TT        38.2 ps at most
+Port registers at SS        intake +6.7 to +14.7 ps, weights -18.3 to -6.1 ps
+                            from the mean arrival
+==========================  =================================================
 
 3 Pins
 ======
@@ -72,9 +94,9 @@ The chip must deliver the clocks and resets below.
 Pin            Requirement
 =============  ================================================================
 ``clk``        1.06 GHz (943 ps) from the clock spine at the southwest corner,
-               100 MHz in scan shift. The block's own tree is to add at
-               most 350 ps of insertion delay, given in its Liberty (planned,
-               the tree has not been built).
+               100 MHz in scan shift. The block's own tree adds 287 to
+               323 ps of insertion delay at SS and 182 to 217 ps at FF
+               (r07), which its Liberty models include.
 ``hclk``       400 MHz from the AHB-Lite fabric. It needs no phase relation to
                ``clk``.
 ``rst_n``      Active low. It may be asserted and released at any time,
@@ -101,8 +123,9 @@ of the chip grid up to those pins adds to the block's own, so chip
 integration must add it on top when it checks the chip. The limit is shared
 out between the levels by chip integration, which owns the split. The
 block's power includes 1.8 mW for each of its two 256x64 SRAM macros and
-1.4 mW for each of its three 128x64 macros. The power and IR analysis of the
-block have not been run, so no current figure is available yet.
+1.4 mW for each of its three 128x64 macros. On the sign-off workload the
+block draws 51.2 mW at TT, and its worst static drop is 2.26% on VDD and
+1.78% on VSS at the FIFO SRAM (r07).
 
 6 Test
 ======
@@ -112,11 +135,12 @@ in functional operation and 1 for scan, where it clocks the fabric domain
 from ``clk`` and bypasses the core reset synchronizer. ``scan_en`` is 0 in
 functional operation and enables shifting in test. The block has eight scan
 chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, balanced within 10%, which
-shift at 100 MHz on ``clk``. At first placement the chains hold 611 to 612
-flops each (r02). Every scan flop inverts the data shifted through it, so a
+shift at 100 MHz on ``clk``. In the final netlist the chains hold 610 to 611
+flops each (r07). Every scan flop inverts the data shifted through it, so a
 chain of odd length delivers its pattern inverted, and the chip's test
-program must allow for each chain's parity. The chain lengths are fixed only
-with the final netlist. In functional operation ``scan_in`` may be tied to
+program must allow for each chain's parity. Chains 3 and 7 hold 611 flops and
+deliver their pattern inverted, and the other six hold 610 and deliver it
+true. In functional operation ``scan_in`` may be tied to
 any value and ``scan_out`` left unconnected.
 
 7 Two instances

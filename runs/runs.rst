@@ -27,4 +27,6 @@ r04    eab4975   detailed route      +0.10     0         +8.04   0          0   
 r05    4b06e1e   own checks          \-        \-        \-      \-         \-     \-           r05_own_checks.rst
 r06    d3f1189   GDS, whole          +5.12     0         +10.83  0          77     8,929        r06_first_full_pass.rst
                  sign-off
+r07    1309b4c   GDS, whole          +1.90     0         +9.62   0          0      8,907        r07_second_full_pass.rst
+                 sign-off, views
 =====  ========  ==================  ========  ========  ======  =========  =====  ===========  ============================
