@@ -31,13 +31,12 @@ macros included (run r01). The chip carries two instances, so the macro holds
 no chip-level logic.
 
 The RTL, the bit-exact reference model and the self-checking testbench are
-in place, all twelve testbench runs pass (r03), and the physical flow has been
-run through detailed placement (r02). Each measured figure in this document
-names its run (r01 to r03, recorded in ``runs/``). Figures marked planned have
+in place, and the RTL is frozen. The block has been routed and has had the
+whole sign-off, which passed (r07). Each measured figure in this document
+names its run (r01 to r07, recorded in ``runs/``). Figures marked planned have
 not been measured yet, and figures that rest on the typical-only SRAM models
-are estimates. The clock tree, routing, hold analysis, the FF corner, IR drop
-and power analysis have not been run. Ports, registers and their timing are
-specified in Emersonite-PWC Interface.
+are estimates. Ports, registers and their timing are specified in
+Emersonite-PWC Interface.
 
 The units are one module each, as listed in the table below.
 
@@ -618,60 +617,80 @@ power only.
 8 Clock tree
 ============
 
-The clock tree has not been built yet, and this section is planned. The clock
-enters at the southwest corner. The tree is built from the ``clk`` pin by the
-tree builder, with clock wires estimated on M5, so that gated and free
-branches are balanced together. Clock buffers and the three ``pwc_icg`` cells
-are LVT, because an RVT tree across the die comes to about 370 ps at SS.
+The clock enters at the southwest corner. The tree is built from the ``clk``
+pin by the tree builder, with clock wires estimated on M5, so that gated and
+free branches are balanced together. Clock buffers and the three ``pwc_icg``
+cells are LVT, because an RVT tree across the die comes to about 370 ps at SS.
+Leaf clusters hold at most 30 registers within 40 um, which keeps clock-pin
+slew under 60 ps at TT. The five SRAMs' clock pins are taken off the net
+before the build and hung on the register tree afterwards, each through a
+buffer chain that brings it to the mean register arrival. A buffer at the
+``clk`` pin drives the wire to the root.
+
 Insertion delay must be at most 350 ps and skew at most 80 ps at both SS and
-FF. Macro clock pins join the register tree after it is built. The port
-registers on each edge are placed and clocked near the mean arrival. All
-timing figures in this document were taken with ideal clocks.
+FF, over every sink. The routed block meets both, as given below (r07, own
+check on the extracted layout without derates).
+
+======  ==========================  ==========
+Corner  Insertion delay (ps)        Skew (ps)
+======  ==========================  ==========
+SS      287.1 to 323.2              36.1
+FF      181.8 to 217.1              35.3
+======  ==========================  ==========
+
+The port registers lie +6.7 to +14.7 ps (intake) and -18.3 to -6.1 ps
+(weights) from the mean arrival at SS. Timing figures of earlier sections
+that name r02 were taken with ideal clocks.
 
 9 Power grid and threshold voltage
 ==================================
 
 The grid runs VDD and VSS rails on M1 and M2, straps on M5 and M6, and a mesh
 on M8 and M9. The M9 straps are the block's supply pins. M7 carries signals
-only. Each macro connects to the M5 straps over its M4 pins. The grid is built
-by the flow and was in place at first placement (r02). Static IR drop must be
-at most 3% on each rail (Section 11.4), and it has not been analysed yet.
+only. Each macro connects to the M5 straps over its M4 pins. M8 straps are
+0.6 um wide at a 10.8 um pitch, because the M6 and M7 pads of the M5 to M8
+via stacks are as tall as the M8 strap is wide and M6 allows 0.64 um. M9
+straps are 1.6 um wide at 21.6 um, VDD and VSS alternating, with a further
+VSS strap over the FIFO SRAM at the east edge. Static IR drop must be at most
+3% on each rail (Section 11.4). The whole sign-off found 2.26% on VDD and
+1.78% on VSS, both at the FIFO SRAM (r07).
 
 Flops are RVT. Logic is mapped to RVT and LVT, and SLVT is used only where the
-fixed loop needs it. After routing, cells with slack are swapped to RVT. The
-final netlist must hold at least 35% RVT and at most 25% SLVT by standard-cell
+fixed loop needs it. The final netlist must hold at least 35% RVT and at most 25% SLVT by standard-cell
 count, not counting tap, fill and decap cells. The SLVT cap and the loop
-compete, so the Vt count is taken on each placed netlist. The count at first
-placement is given below.
+compete, so the Vt count is taken on each placed netlist. The count of the
+final netlist is given below (r07).
 
 ==========  =======  ======
 Vt          Cells    Share
 ==========  =======  ======
-RVT         47,021   97.9%
-LVT         1,000    2.1%
+RVT         46,322   96.8%
+LVT         1,529    3.2%
 SLVT        0        0.0%
-total       48,021
+total       47,851
 ==========  =======  ======
 
-No SLVT was needed at placement. Setup repair moved 58 cells to LVT (r02).
+No SLVT was needed. The LVT cells are the clock tree and the cells that
+setup repair moved to LVT.
 
 10 Test
 =======
 
 The block has full scan. Every flop except the two in ``pwc_rst_sync`` is a
 scan flop on one of eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``),
-stitched in placement order and balanced within 10%. At first placement the
-4,891 scan flops form chains of 611 to 612 flops, and no chain ends on the
-first stage of a crossing (r02). The kit's scan flop (SDFH) has only a QN
+stitched in placement order and balanced within 10%. In the final netlist
+the 4,882 scan flops form six chains of 610 flops and two of 611, and no chain
+ends on the first stage of a crossing (r07). The kit's scan flop (SDFH) has only a QN
 output, so every flop inverts the data shifted through it. A chain of odd
 length delivers its pattern inverted, and test patterns must allow for each
 chain's parity.
 
 The chains shift at 100 MHz on ``clk`` with both ``test_mode`` and
 ``scan_en`` at 1. ``test_mode`` clocks the fabric domain from ``clk`` and
-bypasses the core reset synchronizer, so one clock pin shifts all flops. A script of the project
-is to shift a pattern through each chain on the final netlist (planned, not
-yet written).
+bypasses the core reset synchronizer, so one clock pin shifts all flops.
+``make check-scan`` shifts a pattern through each chain of the final netlist
+in these conditions and checks it at ``scan_out``. All eight chains pass
+(r07).
 
 11 Sizes and margins
 ====================
