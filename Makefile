@@ -66,14 +66,14 @@ $(OUT)/place.md5:     $(OUT)/6_stitch.odb flow/place.tcl scripts/vt_mix.tcl $(SD
 
 BACK := flow/backend.tcl
 
-$(OUT)/cts.md5:       $(OUT)/7_place.odb flow/cts.tcl $(SDC) $(BACK) FORCE
+$(OUT)/cts.md5:       $(OUT)/7_place.odb flow/cts.tcl flow/hold_shift.tcl $(SDC) $(BACK) FORCE
 	$(call stamp,$(BACKEND_SETTINGS) $(CTS_SETTINGS))
-$(OUT)/route.md5:     $(OUT)/8_cts.odb flow/route.tcl $(SDC) $(BACK) FORCE
+$(OUT)/route.md5:     $(OUT)/8_cts.odb flow/route.tcl flow/hold_shift.tcl flow/droute.tcl $(SDC) $(BACK) FORCE
 	$(call stamp,$(BACKEND_SETTINGS) $(ROUTE_SETTINGS))
 $(OUT)/eco.md5:       $(OUT)/9_route.odb $(OUT)/9_route.spef flow/eco.tcl scripts/vt_mix.tcl $(SDC) $(BACK) FORCE
 	$(call stamp,$(BACKEND_SETTINGS) $(ROUTE_SETTINGS))
 $(OUT)/finish.md5:    $(OUT)/10_eco.odb flow/finish.tcl $(SDC) $(BACK) FORCE
-	$(call stamp,$(BACKEND_SETTINGS) EAST_VSS_X)
+	$(call stamp,$(BACKEND_SETTINGS))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -106,9 +106,14 @@ $(OUT)/7_place.odb: $(OUT)/place.md5
 
 $(OUT)/8_cts.odb: $(OUT)/cts.md5
 	$(BACKEND) flow/cts.tcl 2>&1 | tee $(LOG)/8_cts.log
+	STAGE=cts CHECKPOINT=8_2_func.odb RESULT=8_cts.odb \
+	  $(BACKEND) flow/hold_shift.tcl 2>&1 | tee $(LOG)/8_cts_shift.log
 
 $(OUT)/9_route.odb: $(OUT)/route.md5
 	$(BACKEND) flow/route.tcl 2>&1 | tee $(LOG)/9_route.log
+	STAGE=grt CHECKPOINT=9_2_repair.odb RESULT=9_2_shift.odb \
+	  $(BACKEND) flow/hold_shift.tcl 2>&1 | tee $(LOG)/9_route_shift.log
+	$(BACKEND) flow/droute.tcl 2>&1 | tee $(LOG)/9_droute.log
 
 $(OUT)/10_eco.odb: $(OUT)/eco.md5
 	CHECKPOINT=9_route.odb SPEF=$(OUT)/9_route.spef PASS=func RESULT=10_1_func.odb \
@@ -198,11 +203,14 @@ signoff-early: $(OUT)/6_stitch.odb
 
 test: model-test signoff-ci ci-flow signoff-early
 
-# Full rebuild to GDS, the whole sign-off run and the own checks. The own
-# checks run even when the sign-off fails, so that every miss is listed.
+# Full rebuild to GDS and the hand-off views, the whole sign-off run, the
+# own checks and the worst-path reports. The checks and reports run even
+# when the sign-off fails, so that every miss is listed. SIGNOFF_ARGS passes
+# options to the sign-off run, such as --record.
 .PHONY: signoff
-signoff: finish
-	status=0; $(SIGNOFF) || status=1; $(MAKE) --no-print-directory checks || status=1; exit $$status
+signoff: finish views
+	status=0; $(SIGNOFF) $(SIGNOFF_ARGS) || status=1; $(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory paths || status=1; exit $$status
 
 clean-flow:
 	rm -rf $(OUT)
@@ -267,6 +275,24 @@ VT_CHECK_DB    := $(firstword $(wildcard $(OUT)/final.odb $(OUT)/10_eco.odb $(OU
 check-vt:
 	@mkdir -p $(CHECKS)
 	VT_DB=$(VT_CHECK_DB) $(OPENROAD) scripts/vt_mix.tcl 2>&1 | tee $(CHECKS)/vt_mix.log
+
+# Worst paths of the routed block on the sign-off run's parasitics: the
+# three worst setup paths at SS in func, and the worst hold path at FF in
+# each mode. A report, not a check.
+SIGNOFF_OUT := build/signoff/pwc
+PATHS       := $(CHECKS)/paths
+paths_run = PATHS_DB=$(OUT)/final.odb PATHS_SPEF=$(SIGNOFF_OUT)/parasitics/$(2).spef \
+  PATHS_LIBS="$(call corner_libs,$(2),$(FLOW_VT)) $(MACRO_LIBS)" PATHS_MODE=$(1) PATHS_CORNER=$(2) \
+  PATHS_SIDE=$(3) PATHS_COUNT=$(4) PATHS_OUT=$(PATHS)/$(1)_$(2)_$(3).rpt \
+  $(OPENROAD) scripts/worst_paths.tcl 2>&1 | tee $(PATHS)/$(1)_$(2)_$(3).log | grep -E '^(func|shift) |^    '
+
+.PHONY: paths
+paths:
+	@mkdir -p $(PATHS)
+	$(call paths_run,func,SS,max,3) > $(PATHS)/summary.txt
+	$(call paths_run,func,FF,min,1) >> $(PATHS)/summary.txt
+	$(call paths_run,shift,FF,min,1) >> $(PATHS)/summary.txt
+	@cat $(PATHS)/summary.txt
 
 # The clock check needs a tree, so it is left out until 8_cts.odb exists.
 checks:

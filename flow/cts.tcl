@@ -1,5 +1,6 @@
 # ============================================================================
-# cts.tcl                  Clock tree and repair at both corners
+# cts.tcl                  Clock tree and functional-mode repair at both
+#                          corners (shift-mode hold: hold_shift.tcl)
 # ============================================================================
 
 set checkpoint 7_place.odb
@@ -324,7 +325,7 @@ global_connect
 
 detailed_placement
 check_placement -verbose
-write_db $out/8_cts.odb
+write_db $out/8_2_func.odb
 
 # ----------------------------------------------------------------------------
 # Reports

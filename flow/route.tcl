@@ -1,5 +1,6 @@
 # ============================================================================
-# route.tcl                Global and detailed routing, then fill
+# route.tcl                Global route and functional-mode repair
+#                          (then hold_shift.tcl, and droute.tcl)
 # ============================================================================
 
 set checkpoint 8_cts.odb
@@ -47,35 +48,3 @@ set paths "-format full_clock_expanded -fields {fanout cap slew}"
 report_checks -path_delay max {*}$paths -group_path_count 20 -endpoint_path_count 1 -scenes ss > $reports/9_grt_setup.txt
 report_checks -path_delay min {*}$paths -group_path_count 20 -endpoint_path_count 1 -scenes ff > $reports/9_grt_hold.txt
 write_db $out/9_2_repair.odb
-
-# ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
-
-# The kit has neither antenna rules nor a diode cell, so the repair finds
-# nothing to do. A violation after detailed routing stops the stage.
-repair_antennas
-
-detailed_route -output_drc $reports/9_route_drc.rpt -verbose 1
-write_db $out/9_3_droute.odb
-
-if {[check_antennas -report_file $reports/9_antenna.txt]} {
-  error "route: antenna violations after detailed route"
-}
-
-set markers 0
-if {[file exists $reports/9_route_drc.rpt]} {
-  set file [open $reports/9_route_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type} [read $file]]
-  close $file
-}
-puts "route: $markers DRC markers after detailed route"
-
-# ----------------------------------------------------------------------------
-# Fill
-# ----------------------------------------------------------------------------
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-write_db $out/9_route.odb

@@ -67,8 +67,9 @@ SYNTH_SETTINGS := DESIGN RTL_FILES SYNTH_PERIOD SYNTH_LIBS DFF_LIB MACRO_LIBS SY
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The die follows the netlist until RTL freeze, when DIE_AREA is fixed.
-export DIE_AREA       :=
+# The outline is fixed since RTL freeze at 157.086 x 104.760 um (3:2), the
+# size at which the frozen netlist fills 54% of the core.
+export DIE_AREA       := 0 0 157.086 104.760
 export CORE_UTIL      := 54
 export ASPECT         := 1.5
 export CORE_MARGIN    := 1.08
@@ -100,8 +101,9 @@ export M8_WIDTH       := 0.6
 export M8_PITCH       := 10.8
 export M9_WIDTH       := 1.6
 export M9_PITCH       := 21.6
+export M9_PAIR_GAP    := 1.6
 
-PDN_SETTINGS := MACROS MACRO_HALO RAIL_PITCH M5_PITCH M6_PITCH M8_WIDTH M8_PITCH M9_WIDTH M9_PITCH
+PDN_SETTINGS := MACROS MACRO_HALO RAIL_PITCH M5_PITCH M6_PITCH M8_WIDTH M8_PITCH M9_WIDTH M9_PITCH M9_PAIR_GAP
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -175,7 +177,4 @@ export KLAYOUT_TECH      := $(PLATFORM_DIR)/KLayout/asap7.lyt
 export CELL_GDS          := $(foreach vt,$(FLOW_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 export GDS_ALLOW_EMPTY   := fakeram_.* fakeregfile_.*
 
-# The further VSS strap over the FIFO SRAM, west edge in um (finish.tcl)
-export EAST_VSS_X        := 150.88
-
-FINISH_SETTINGS := RCX_RULES KLAYOUT_TECH CELL_GDS GDS_ALLOW_EMPTY EAST_VSS_X
+FINISH_SETTINGS := RCX_RULES KLAYOUT_TECH CELL_GDS GDS_ALLOW_EMPTY

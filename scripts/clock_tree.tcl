@@ -112,6 +112,7 @@ set clock_nets [list [$clock_port getNet]]
 set tree_cells 0
 set gates 0
 set widest 0
+set tree_vt {}
 set tree_sinks {}
 for {set index 0} {$index < [llength $clock_nets]} {incr index} {
   set net [lindex $clock_nets $index]
@@ -123,6 +124,8 @@ for {set index 0} {$index < [llength $clock_nets]} {incr index} {
     set master [[$inst getMaster] getName]
     if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
       incr tree_cells
+      regexp {_ASAP7_75t_(\w+)$} $master -> flavour
+      dict incr tree_vt $flavour
     } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
       incr gates
     } else {
@@ -141,6 +144,8 @@ for {set index 0} {$index < [llength $clock_nets]} {incr index} {
 }
 result [expr {$tree_cells > 0}] tree/$corner \
   "$tree_cells buffers and inverters, $gates clock gates, widest net $widest loads"
+puts "NOTE  tree_vt/$corner: [join [lmap {flavour count} [lsort -stride 2 -index 0 $tree_vt] {
+  format {%d %sVT} $count $flavour}] {, }] buffers and inverters"
 if {$tree_cells == 0} {
   finish
 }

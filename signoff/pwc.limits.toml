@@ -96,3 +96,13 @@ load_ff   = 5.0
 [[goal]]                         # sustained workload, FIGURE cycles_per_prg
 figure = "bench_cycles_per_prg"
 max    = 512
+
+[[goal]]                         # outline fixed at RTL freeze: 157.086 x 104.760 um
+figure = "die_area_um2"
+max    = 16460
+
+[[goal]]                         # 3:2, wide east-west
+figure = "die_aspect"
+value  = "die_width_um / die_height_um"
+min    = 1.49
+max    = 1.51
