@@ -108,9 +108,11 @@ if {$pass eq "route"} {
 # Violations
 # ----------------------------------------------------------------------------
 
-read_constraints $pass
+# The SPEF comes first, as in the sign-off, so that the port budgets refer
+# to the register nearest the mean arrival on the extracted wires.
 read_spef -corner ss $::env(SPEF)
 read_spef -corner ff $::env(SPEF)
+read_constraints $pass
 
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -119,7 +121,10 @@ set cap_count   [sta::max_capacitance_violation_count]
 puts [format "eco: %s, setup %.2f ps, hold %.2f ps, %d slew and %d capacitance violations" \
   $pass $setup_slack $hold_slack $slew_count $cap_count]
 
-if {$setup_slack >= 0 && $hold_slack >= 0 && !$slew_count && !$cap_count} {
+# Setup is repaired up to a small margin, for the difference between the
+# flow's extraction and the sign-off's (0.06 ps on the worst path of r07).
+set setup_margin $::env(ECO_SETUP_MARGIN)
+if {$setup_slack >= $setup_margin && $hold_slack >= 0 && !$slew_count && !$cap_count} {
   puts "eco: nothing to repair in $pass"
   write_db $out/$::env(RESULT)
   exit
@@ -148,7 +153,7 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_buffer_removal
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # Cells that kept their master and place are locked, so that the legalizer

@@ -15,8 +15,6 @@ set checkpoint $::env(CHECKPOINT)
 set stage      $::env(STAGE)
 source flow/backend.tcl
 
-read_constraints shift
-
 if {$stage eq "cts"} {
   set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
   estimate_parasitics -placement
@@ -29,6 +27,10 @@ if {$stage eq "cts"} {
 } else {
   error "hold_shift: STAGE is cts or grt, not '$stage'"
 }
+
+# Read once the parasitics are there, so that the port budgets refer to the
+# register nearest the mean arrival on them (route.tcl).
+read_constraints shift
 
 proc report_hold {label} {
   puts [format "hold_shift: %s %s, setup %.2f ps, hold %.2f ps, hold TNS %.2f ps, %d hold violations" \

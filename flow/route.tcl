@@ -5,7 +5,6 @@
 
 set checkpoint 8_cts.odb
 source flow/backend.tcl
-read_constraints func
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -20,6 +19,13 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/9_conge
 write_db $out/9_1_grt.odb
 
 estimate_parasitics -global_routing
+
+# The port budgets refer to the register nearest the mean clock arrival,
+# which the constraints pick when they are read. They are read once the
+# parasitics are there, as the sign-off reads them after the SPEF: read
+# before, the pick rested on unloaded wires and the flow timed the port
+# paths 18 ps later than the sign-off did.
+read_constraints func
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min

@@ -165,7 +165,11 @@ export GRT_ADJUSTMENT    := 0.25
 export GRT_M2_ADJUSTMENT := 0.45
 export FILL_CELLS        := $(foreach vt,$(FLOW_VT),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
-ROUTE_SETTINGS := SIGNAL_LAYERS CLOCK_LAYERS GRT_ADJUSTMENT GRT_M2_ADJUSTMENT FILL_CELLS HOLD_MARGIN
+# The ECO stage repairs setup up to this margin (ps).
+export ECO_SETUP_MARGIN  := 1
+
+ROUTE_SETTINGS := SIGNAL_LAYERS CLOCK_LAYERS GRT_ADJUSTMENT GRT_M2_ADJUSTMENT FILL_CELLS HOLD_MARGIN \
+  ECO_SETUP_MARGIN
 
 # ----------------------------------------------------------------------------
 # Extraction and views
