@@ -219,7 +219,7 @@ clean-flow:
 # Own checks
 # ----------------------------------------------------------------------------
 
-.PHONY: picture check-clock check-scan check-x check-loop check-util check-vt checks
+.PHONY: picture picture-grid check-clock check-scan check-x check-loop check-util check-vt checks
 
 CHECKS         := build/checks
 PYTHON         ?= python3
@@ -241,6 +241,11 @@ clock_run = CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$(1) CLOCK_SPEF=$(2) \
 picture:
 	@mkdir -p $(RPT) $(CHECKS)
 	LAYOUT_IN=$(LAYOUT_IN) LAYOUT_PNG=$(RPT)/layout.png $(KLAYOUT_RUN) scripts/layout_png.py
+
+# The power mesh on M8 and M9 over the cell and SRAM outlines
+picture-grid:
+	@mkdir -p $(RPT) $(CHECKS)
+	LAYOUT_SHOW=grid LAYOUT_IN=$(LAYOUT_IN) LAYOUT_PNG=$(RPT)/layout_grid.png $(KLAYOUT_RUN) scripts/layout_png.py
 
 check-clock:
 	@mkdir -p $(CHECKS)

@@ -14,7 +14,8 @@ The plan was reviewed before design work, and each finding below came with a
 failing case and led to a change of the plan. R1 to R12 come from the first
 review. S1 to S5 come from a second review, which found its cases by reading
 the plan and the requirements and ran nothing. D1 to D3 were found later by
-the project's own checks, and D4 to D7 by the first whole sign-off run.
+the project's own checks, D4 to D7 by the first whole sign-off run, and D8
+to D11 by the review of r07 and the first closure invocation (r08).
 
 .. list-table::
    :header-rows: 1
@@ -227,6 +228,50 @@ the project's own checks, and D4 to D7 by the first whole sign-off run.
      - medium
      - Arrays and case tables are mapped to flops before ``synth``.
      - signoff rtl (r07)
+   * - D8
+     - Review of r07: the M9 straps alternated VDD and VSS at a fixed offset
+       and pitch, which left the FIFO SRAM at the east edge 15 um from its
+       nearest VSS strap (3.17% VSS drop in the first sign-off of r07). The
+       fix then added a VSS strap at a typed coordinate in the finish stage,
+       outside the grid script.
+     - medium
+     - The grid stage puts the M9 straps in VDD and VSS pairs, one over the
+       middle of each SRAM column that it finds by query, and fills the
+       gaps so that no two pairs, and no die edge and its nearest pair, lie
+       more than one pitch (21.6 um) apart. It reads the straps back and
+       stops if a rail misses an SRAM or an edge; that check was seen to
+       stop the stage with pairs too wide for the FIFO SRAM. The finish
+       stage's strap is gone.
+     - signoff ir, the grid stage's own check (r08, r09)
+   * - D9
+     - Review of r07: shift-mode hold was first repaired in the ECO stage
+       (-53.1 ps, 73 buffers, 435 nets), and the ECO then routed 9,072
+       neighbouring nets again, 30 minutes.
+     - medium
+     - A shift-mode hold pass runs in a session of its own after the
+       functional repair of the tree stage and of global route. In r08 it
+       repaired -29.25 ps (190 buffers) after the tree and 12 endpoints at
+       global route, and the ECO stage found nothing to repair.
+     - ECO stage log (r08, r09)
+   * - D10
+     - Review of r07: the worst paths were in no run record.
+     - low
+     - ``make paths`` reports the three worst setup paths at SS in func and
+       the worst hold path at FF in each mode from the sign-off's own
+       parasitics, and ``make check-clock`` gives the clock buffers by Vt;
+       ``make signoff`` runs both.
+     - run record of r09
+   * - D11
+     - First closure invocation (r08): setup at SS in func failed by
+       0.49 ps on ``m_axis_tready`` to ``u_outfifo.unread[2]``, which the
+       flow saw at +17.31 ps. The port budgets refer to the register nearest
+       the mean clock arrival, picked when the SDC is read, and the route,
+       shift-hold and ECO sessions read it before any parasitics, so their
+       pick arrived 17.8 ps earlier than the sign-off's.
+     - high
+     - Those stages read the constraints after global route or the SPEF, as
+       the sign-off does. The ECO repairs setup up to 1 ps.
+     - signoff slack (r09)
 
 2 Status
 ========
@@ -234,28 +279,35 @@ the project's own checks, and D4 to D7 by the first whole sign-off run.
 All fixes are part of Emersonite-PWC Specification and Emersonite-PWC
 Interface. The testbench passes all twelve runs under the sign-off command,
 with 99.52% of lines and 99.02% of branches covered, and the mutant runs catch
-27 of 30 mutants and 19 of 20 control mutants (r07). The state of each
+27 of 30 mutants and 19 of 20 control mutants (r09). The state of each
 covering check is given below.
 
 ========  =====================================  ========================================
 Finding   Check                                  Status
 ========  =====================================  ========================================
 R1        loop assertion in ``pwc_seq``          active in all twelve bench runs, never
-                                                 failed (r07)
-R2 to R8  bench runs in the table above          pass (r07)
-S1 to S5  bench runs in the table above          pass (r07)
-S5        static timing of the reset tree        met in the whole sign-off (r07)
-R11       floorplan check in CI                  passes (r07)
-R11       global-route overflow                  none (r07)
-R12       ``FIGURE cycles_per_prg``, cell count  313 cycles, 45,090 cells (r07)
+                                                 failed (r09)
+R2 to R8  bench runs in the table above          pass (r09)
+S1 to S5  bench runs in the table above          pass (r09)
+S5        static timing of the reset tree        met in the whole sign-off (r09)
+R11       floorplan check in CI                  passes (r09)
+R11       global-route overflow                  none (r09)
+R12       ``FIGURE cycles_per_prg``, cell count  313 cycles, 45,090 cells (r09)
 R9, R10   clock tree report at SS and FF         met on the extracted layout: SS
-                                                 323.2 ps and 36.1 ps, FF 217.1 ps
-                                                 and 35.3 ps (r07)
-D1        ``make check-x``                       pass (r07)
-D2        gatesim, mutants reference run         pass (r07)
-D3        structure, gatesim, parasitics         pass (r06, r07)
-D4        signoff electrical                     pass (r07)
-D5        signoff drc and ir                     drc passes, IR drop 2.26% (r07)
-D6        signoff clocks                         38.2 ps at TT, pass (r07)
-D7        signoff rtl                            pass (r07)
+                                                 321.5 ps and 33.8 ps, FF 215.7 ps
+                                                 and 33.8 ps (r09)
+D1        ``make check-x``                       pass (r09)
+D2        gatesim, mutants reference run         pass (r09)
+D3        structure, gatesim, parasitics         pass (r06, r07, r09)
+D4        signoff electrical                     pass (r09)
+D5        signoff drc and ir                     drc passes, IR drop 2.11% (r09)
+D6        signoff clocks                         37.9 ps at TT, pass (r09)
+D7        signoff rtl                            pass (r09)
+D8        signoff ir, grid stage check           2.11% VDD, 1.79% VSS, check passes
+                                                 (r09); seen to fail on pairs too
+                                                 wide for the FIFO SRAM
+D9        ECO stage log                          nothing to repair, 0 nets routed
+                                                 (r08, r09)
+D10       ``make paths``, ``make check-clock``   excerpts in r09_paths.txt (r09)
+D11       signoff slack                          +2.48 ps at SS in func (r09)
 ========  =====================================  ========================================

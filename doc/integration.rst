@@ -15,8 +15,10 @@ Emersonite-PWC is a flat ASAP7 hard macro, level name ``pwc``. The die is
 (run r07, Emersonite-PWC Specification, Section 11.1). The chip carries two
 instances, and each serves two 100 MHz carriers. The instances share no
 logic. Each has its own clock and reset pins, AHB-Lite select and interrupt.
-The block is routed and has had the whole sign-off (r07). It is not signed
-off, and its open items are listed in the README.
+The block is signed off: one ``make signoff`` from a clean checkout rebuilt
+it from synthesis to these views and passed the whole sign-off and the
+project's own checks (r09). What the sign-off could not judge is listed in
+the README.
 
 2 Views
 =======
@@ -42,21 +44,22 @@ View                Content
 ==================  ===========================================================
 
 The Vt mix and the clock tree of the routed block are summarized below
-(run r07). The clock figures are over all 4,721 sinks of ``clk``: flops,
+(run r09). The clock figures are over all 4,721 sinks of ``clk``: flops,
 gated flops and SRAM clock pins, from the extracted layout without derates.
 
 ==========================  =================================================
 Figure                      Value
 ==========================  =================================================
-Standard cells              47,851 without taps and fill: 96.8% RVT, 3.2%
+Standard cells              47,645 without taps and fill: 96.8% RVT, 3.2%
                             LVT, no SLVT
-Clock tree                  LVT buffers from the ``clk`` pin, three clock
+Clock tree                  234 LVT buffers and inverters from the ``clk``
+                            pin, no RVT or SLVT in the tree, three clock
                             gates, leaf clusters of 30 registers, SRAM clock
                             pins on the register tree
-Insertion delay at SS       287.1 to 323.2 ps, skew 36.1 ps
-Insertion delay at FF       181.8 to 217.1 ps, skew 35.3 ps
-Clock-pin slew at TT        38.2 ps at most
-Port registers at SS        intake +6.7 to +14.7 ps, weights -18.3 to -6.1 ps
+Insertion delay at SS       287.8 to 321.5 ps, skew 33.8 ps
+Insertion delay at FF       181.9 to 215.7 ps, skew 33.8 ps
+Clock-pin slew at TT        37.9 ps at most
+Port registers at SS        intake +5.1 to +13.2 ps, weights -17.6 to -5.5 ps
                             from the mean arrival
 ==========================  =================================================
 
@@ -94,9 +97,9 @@ The chip must deliver the clocks and resets below.
 Pin            Requirement
 =============  ================================================================
 ``clk``        1.06 GHz (943 ps) from the clock spine at the southwest corner,
-               100 MHz in scan shift. The block's own tree adds 287 to
-               323 ps of insertion delay at SS and 182 to 217 ps at FF
-               (r07), which its Liberty models include.
+               100 MHz in scan shift. The block's own tree adds 288 to
+               322 ps of insertion delay at SS and 182 to 216 ps at FF
+               (r09), which its Liberty models include.
 ``hclk``       400 MHz from the AHB-Lite fabric. It needs no phase relation to
                ``clk``.
 ``rst_n``      Active low. It may be asserted and released at any time,
@@ -124,8 +127,11 @@ integration must add it on top when it checks the chip. The limit is shared
 out between the levels by chip integration, which owns the split. The
 block's power includes 1.8 mW for each of its two 256x64 SRAM macros and
 1.4 mW for each of its three 128x64 macros. On the sign-off workload the
-block draws 51.2 mW at TT, and its worst static drop is 2.26% on VDD and
-1.78% on VSS at the FIFO SRAM (r07).
+block draws 51.1 mW at TT, and its worst static drop is 2.11% on VDD and
+1.79% on VSS at the FIFO SRAM (r09). The M9 supply pins are nine VDD/VSS
+strap pairs, VDD to the west of each pair, one pair over each SRAM column and
+no two pairs more than 21.6 um apart (Emersonite-PWC Specification,
+Section 9).
 
 6 Test
 ======
@@ -136,7 +142,7 @@ from ``clk`` and bypasses the core reset synchronizer. ``scan_en`` is 0 in
 functional operation and enables shifting in test. The block has eight scan
 chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, balanced within 10%, which
 shift at 100 MHz on ``clk``. In the final netlist the chains hold 610 to 611
-flops each (r07). Every scan flop inverts the data shifted through it, so a
+flops each (r09). Every scan flop inverts the data shifted through it, so a
 chain of odd length delivers its pattern inverted, and the chip's test
 program must allow for each chain's parity. Chains 3 and 7 hold 611 flops and
 deliver their pattern inverted, and the other six hold 610 and deliver it

@@ -32,8 +32,9 @@ no chip-level logic.
 
 The RTL, the bit-exact reference model and the self-checking testbench are
 in place, and the RTL is frozen. The block has been routed and has had the
-whole sign-off, which passed (r07). Each measured figure in this document
-names its run (r01 to r07, recorded in ``runs/``). Figures marked planned have
+whole sign-off, which passed in one ``make signoff`` from a clean checkout
+(r09). Each measured figure in this document names its run (r01 to r09,
+recorded in ``runs/``). Figures marked planned have
 not been measured yet, and figures that rest on the typical-only SRAM models
 are estimates. Ports, registers and their timing are specified in
 Emersonite-PWC Interface.
@@ -564,8 +565,9 @@ to ``hclk`` and makes the fabric resend the configuration after a core reset.
 The outline is a 3:2 rectangle, wide east-west, sized for 54% utilization
 (Section 11.1). The flow sizes it from the scan netlist, and at RTL freeze
 the die is 157.086 x 104.760 um (16,456 um2) with a core of 154.926 x
-102.600 um (r07). The outline is fixed from RTL freeze on and is to join the
-sign-off limits.
+102.600 um (r07). The outline is fixed from RTL freeze on, in the flow
+settings and in the sign-off limits (die area at most 16,460 um2, width over
+height 1.49 to 1.51).
 
 The macros follow the data flow from west to east. Each macro has its pins on
 one edge, on M4, and that edge faces the logic it serves. Their places are
@@ -628,17 +630,18 @@ buffer chain that brings it to the mean register arrival. A buffer at the
 ``clk`` pin drives the wire to the root.
 
 Insertion delay must be at most 350 ps and skew at most 80 ps at both SS and
-FF, over every sink. The routed block meets both, as given below (r07, own
-check on the extracted layout without derates).
+FF, over every sink. The routed block meets both, as given below (r09, own
+check on the extracted layout without derates). The tree has 234 buffers and
+inverters, all LVT, and three clock gates.
 
 ======  ==========================  ==========
 Corner  Insertion delay (ps)        Skew (ps)
 ======  ==========================  ==========
-SS      287.1 to 323.2              36.1
-FF      181.8 to 217.1              35.3
+SS      287.8 to 321.5              33.8
+FF      181.9 to 215.7              33.8
 ======  ==========================  ==========
 
-The port registers lie +6.7 to +14.7 ps (intake) and -18.3 to -6.1 ps
+The port registers lie +5.1 to +13.2 ps (intake) and -17.6 to -5.5 ps
 (weights) from the mean arrival at SS. Timing figures of earlier sections
 that name r02 were taken with ideal clocks.
 
@@ -650,24 +653,28 @@ on M8 and M9. The M9 straps are the block's supply pins. M7 carries signals
 only. Each macro connects to the M5 straps over its M4 pins. M8 straps are
 0.6 um wide at a 10.8 um pitch, because the M6 and M7 pads of the M5 to M8
 via stacks are as tall as the M8 strap is wide and M6 allows 0.64 um. M9
-straps are 1.6 um wide at 21.6 um, VDD and VSS alternating, with a further
-VSS strap over the FIFO SRAM at the east edge. Static IR drop must be at most
-3% on each rail (Section 11.4). The whole sign-off found 2.26% on VDD and
-1.78% on VSS, both at the FIFO SRAM (r07).
+straps are 1.6 um wide and come in pairs, VDD to the west and VSS to the
+east of a centre line 1.6 um apart. The grid stage finds the SRAMs, puts a
+pair over the middle of each SRAM column, and adds pairs so that no two
+pairs, and no die edge and its nearest pair, lie more than 21.6 um apart:
+nine pairs, at x = 9.44, 21.81, 34.17, 50.39, 66.60, 87.91, 109.21, 130.51
+and 151.82 um. It stops if a rail misses an SRAM or an edge. Static IR drop
+must be at most 3% on each rail (Section 11.4). The whole sign-off found
+2.11% on VDD and 1.79% on VSS, both at the FIFO SRAM (r09).
 
 Flops are RVT. Logic is mapped to RVT and LVT, and SLVT is used only where the
 fixed loop needs it. The final netlist must hold at least 35% RVT and at most 25% SLVT by standard-cell
 count, not counting tap, fill and decap cells. The SLVT cap and the loop
 compete, so the Vt count is taken on each placed netlist. The count of the
-final netlist is given below (r07).
+final netlist is given below (r09).
 
 ==========  =======  ======
 Vt          Cells    Share
 ==========  =======  ======
-RVT         46,322   96.8%
-LVT         1,529    3.2%
+RVT         46,112   96.8%
+LVT         1,533    3.2%
 SLVT        0        0.0%
-total       47,851
+total       47,645
 ==========  =======  ======
 
 No SLVT was needed. The LVT cells are the clock tree and the cells that
@@ -680,7 +687,7 @@ The block has full scan. Every flop except the two in ``pwc_rst_sync`` is a
 scan flop on one of eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``),
 stitched in placement order and balanced within 10%. In the final netlist
 the 4,882 scan flops form six chains of 610 flops and two of 611, and no chain
-ends on the first stage of a crossing (r07). The kit's scan flop (SDFH) has only a QN
+ends on the first stage of a crossing (r09). The kit's scan flop (SDFH) has only a QN
 output, so every flop inverts the data shifted through it. A chain of odd
 length delivers its pattern inverted, and test patterns must allow for each
 chain's parity.
@@ -690,7 +697,7 @@ The chains shift at 100 MHz on ``clk`` with both ``test_mode`` and
 bypasses the core reset synchronizer, so one clock pin shifts all flops.
 ``make check-scan`` shifts a pattern through each chain of the final netlist
 in these conditions and checks it at ``scan_out``. All eight chains pass
-(r07).
+(r09).
 
 11 Sizes and margins
 ====================

@@ -29,4 +29,8 @@ r06    d3f1189   GDS, whole          +5.12     0         +10.83  0          77  
                  sign-off
 r07    1309b4c   GDS, whole          +1.90     0         +9.62   0          0      8,907        r07_second_full_pass.rst
                  sign-off, views
+r08    2fa125a   make signoff on a   -0.49     -0.49     +3.47   0          0      8,900        r08_closure_first.rst
+                 fresh clone: FAIL
+r09    279238d   make signoff on a   +2.48     0         +4.00   0          0      8,892        r09_closure_second.rst
+                 fresh clone: PASS
 =====  ========  ==================  ========  ========  ======  =========  =====  ===========  ============================

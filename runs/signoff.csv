@@ -1,15 +1,16 @@
 name,figure,value
 pwc,bench_cycles_per_prg,313
-pwc,cell_area_um2,6659.58
+pwc,cell_area_um2,6644.35
 pwc,core_area_um2,15895.4
 pwc,die_area_um2,16456.3
+pwc,die_aspect,1.49948
 pwc,excepted_endpoints,186
 pwc,exceptions,9
-pwc,hold_slack_ns,0.009617
+pwc,hold_slack_ns,0.004002
 pwc,max_delays_ns,3.443
 pwc,period_ns,0.943
-pwc,power_mw,51.1732
-pwc,setup_slack_ns,0.001902
+pwc,power_mw,51.1268
+pwc,setup_slack_ns,0.002476
 pwc,synth_cells,45085
 pwc,timed_endpoints,25446
-pwc,wire_length_um,234320
+pwc,wire_length_um,233806

@@ -27,9 +27,11 @@ LABEL_UM = 4.0
 
 # Layers drawn, by GDS number: cell outlines (235 from a DEF, 100 in a GDS)
 # and M3 to M7 with their pins. M1 and M2 carry the rails, which would fill
-# the core, and M8 and M9 hold only the power mesh.
+# the core, and M8 and M9 hold only the power mesh, which LAYOUT_SHOW=grid
+# draws alone, with the SRAM labels.
 OUTLINES = {235, 100}
-SHOWN    = OUTLINES | {30, 40, 50, 60, 70}
+SHOW     = os.environ.get("LAYOUT_SHOW", "signal")
+SHOWN    = {80, 90} if SHOW == "grid" else OUTLINES | {30, 40, 50, 60, 70}
 LABELS   = db.LayerInfo(236, 0)
 
 

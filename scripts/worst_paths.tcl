@@ -85,7 +85,7 @@ foreach end $ends {
   }
   set data [expr {[get_property [lindex [get_property $end points] end] arrival] - \
     [get_property [lindex [get_property $end points] 0] arrival]}]
-  puts [format "    data path %.1f ps through %d cells; largest stages:" $data $cells]
+  puts [format "    %.1f ps from the start point's output through %d cells; largest stages:" $data $cells]
   foreach stage [lrange [lsort -real -decreasing -index 0 $stages] 0 2] {
     puts [format "      %6.1f ps  %s" {*}$stage]
   }
