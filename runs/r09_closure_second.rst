@@ -158,7 +158,18 @@ Check                  Outcome                                                  
 ``picture``            the routed GDS with the five SRAMs labelled                 pass
 =====================  ==========================================================  =======
 
-5 Not checked
+5 Release run
+=============
+
+After the record was committed (``dee4fec``), ``signoff run signoff/pwc.toml
+--release -j 6`` ran on the build of this run, copied unchanged from the
+clone into the checkout's build folder, where the lock is in reach. It ended
+in ``SIGNOFF PASS pwc: 29 passed`` in 806 s, with lock passing (2 of 2) and
+record passing against the renewed ``runs/signoff.csv`` (17 of 17); frozen,
+antenna, rebuilt, levels and faults were not applicable. Its lines are in
+``r09_release.txt``.
+
+6 Not checked
 =============
 
 The static drop is that of the sign-off command, with the SRAM power that

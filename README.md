@@ -82,8 +82,10 @@ reports passed in the same invocation (run r09, `runs/r09_closure_second.rst`,
 `runs/r09_excerpt.txt`, `runs/r09_paths.txt`). `runs/signoff.csv` comes from
 that run. The invocation before it, at `2fa125a`, failed setup by 0.49 ps on
 a port path and is kept as run r08. `signoff run --only lock` passes on this
-checkout with the outline goals. `signoff/pending` is not needed and does not
-exist.
+checkout with the outline goals, and `signoff run --release` on the build of
+r09 in this checkout ended in SIGNOFF PASS (29 checks, lock and record
+included; `runs/r09_release.txt`). `signoff/pending` is not needed and does
+not exist.
 
 Not judged or not done:
 
@@ -97,7 +99,6 @@ Not judged or not done:
   command's 10% derate instead of corner data, and their power is the
   specification's figure. The worst hold path (+4.00 ps) ends at the FIFO
   SRAM's data input.
-- The release run (`signoff run --release`) has not been made.
 - The RTL match rests on random cycles for 178 of 15,621 compare points
   (`u_select.entry_valid`, listed under `[[retimed]]`).
 - Four mutant survivors change no port and have no test (r03, r09).
