@@ -196,12 +196,12 @@ model-test:
 	python3 model/gen_cases.py --check
 
 signoff-ci:
-	$(SIGNOFF) --only lock,design,bench,mutants,coverage
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage,faults
 
 signoff-early: $(OUT)/6_stitch.odb
 	$(SIGNOFF) --early $(OUT)/6_stitch.odb
 
-test: model-test signoff-ci ci-flow signoff-early
+test: model-test signoff-ci check-gates check-assert ci-flow signoff-early
 
 # Full rebuild to GDS and the hand-off views, the whole sign-off run, the
 # own checks and the worst-path reports. The checks and reports run even
@@ -219,7 +219,7 @@ clean-flow:
 # Own checks
 # ----------------------------------------------------------------------------
 
-.PHONY: picture picture-grid check-clock check-scan check-x check-loop check-util check-vt checks
+.PHONY: picture picture-grid check-clock check-scan check-x check-loop check-gates check-assert check-views check-util check-vt checks
 
 CHECKS         := build/checks
 PYTHON         ?= python3
@@ -267,6 +267,101 @@ check-loop:
 	@mkdir -p $(CHECKS)
 	$(PYTHON) scripts/loop_latency.py 2>&1 | tee $(CHECKS)/loop_latency.log
 
+# Clock gates of the RTL, from an own bench that watches the gated clocks
+GATES_RTL     ?= rtl
+GATES_DIR     ?= $(CHECKS)/gates
+GATES_BENCH   := tb/pwc_gates_tb.sv
+GATES_MODELS  := models/fakeram_256x64.v models/fakeregfile_128x64.v models/ICGx1_ASAP7_75t_L.v \
+                 models/AO22x2_ASAP7_75t_L.v models/INVx1_ASAP7_75t_L.v
+GATES_TIMEOUT := 120
+
+# The RTL list and its order come from design.json, taken from GATES_RTL so
+# that a patched copy can stand in for rtl/.
+GATES_FILES    = $(patsubst rtl/%,$(GATES_RTL)/%,$(shell $(PYTHON) -c \
+                   'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null))
+
+check-gates:
+	@test -n "$(GATES_FILES)" || { echo "FAIL  gates: no RTL list read from design.json"; exit 1; }
+	@for file in $(GATES_BENCH) $(GATES_MODELS) $(GATES_FILES); do \
+	  test -r $$file || { echo "FAIL  gates: $$file cannot be read"; exit 1; }; done
+	@rm -rf $(GATES_DIR)/obj
+	@mkdir -p $(GATES_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  --build-jobs 4 --Mdir $(GATES_DIR)/obj -o gates --top-module pwc_gates_tb \
+	  $(GATES_MODELS) $(GATES_FILES) $(GATES_BENCH) > $(GATES_DIR)/build.log 2>&1 \
+	  || { tail -n 20 $(GATES_DIR)/build.log; echo "FAIL  gates: bench did not build"; exit 1; }
+	@status=0; timeout $(GATES_TIMEOUT) $(GATES_DIR)/obj/gates > $(GATES_DIR)/gates.log 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL)  ' $(GATES_DIR)/gates.log; \
+	last=$$(grep -v '^- ' $(GATES_DIR)/gates.log | tail -n 1); \
+	if [ $$status -ne 0 ] || [ "$$last" != "GATES PASS" ]; then \
+	  echo "FAIL  gates: exit code $$status, last line '$$last' in $(GATES_DIR)/gates.log"; exit 1; fi; \
+	echo "GATES PASS"
+
+# Hand-off views against the block's own timing. The views, the database
+# and the report folder can each be pointed elsewhere.
+VIEWS_DB       ?= $(OUT)/final.odb
+VIEWS_REPORTS  ?= $(CHECKS)/views
+
+views_run = VIEWS_STEP=$(1) VIEWS_DIR=$(VIEWS) VIEWS_DB=$(VIEWS_DB) VIEWS_REPORTS=$(VIEWS_REPORTS) \
+  VIEWS_LIBS="$(if $(filter SS FF,$(1)),$(call corner_libs,$(1),$(FLOW_VT)) $(MACRO_LIBS))" \
+  $(OPENROAD) -threads $(THREADS) scripts/check_views.tcl 2>&1 | tee $(VIEWS_REPORTS)/check_views_$(1).log
+
+# Each corner is timed in an OpenROAD run of its own, as its model was
+# written. A run that stops without its summary line counts as failed.
+check-views:
+	@mkdir -p $(VIEWS_REPORTS)
+	@status=0; \
+	$(call views_run,SS) || status=1; \
+	$(call views_run,FF) || status=1; \
+	$(call views_run,files) || status=1; \
+	logs="$(foreach step,SS FF files,$(VIEWS_REPORTS)/check_views_$(step).log)"; \
+	passed=$$(cat $$logs | grep -c '^PASS'); failed=$$(cat $$logs | grep -c '^FAIL'); \
+	stopped=$$(for log in $$logs; do grep -q '^check_views: ' $$log || echo $$log; done | wc -l); \
+	if [ $$status -ne 0 ] || [ $$failed -ne 0 ] || [ $$stopped -ne 0 ]; then \
+	  echo "FAIL  check-views: $$passed items passed, $$failed failed, $$stopped runs stopped without a verdict"; \
+	  exit 1; \
+	fi; \
+	echo "PASS  check-views: all $$passed items passed"
+
+# Sign-off bench runs with the own assertions bound in
+ASSERT_RTL    ?= rtl
+ASSERT_OUT    ?= $(CHECKS)/assert
+ASSERT_PERIOD := 0.943
+
+# The RTL list and the runs come from design.json, so that the build matches
+# the sign-off bench. Only the RTL folder can be swapped.
+ASSERT_FILES  := $(patsubst rtl/%,$(ASSERT_RTL)/%,$(shell $(PYTHON) -c \
+  'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+ASSERT_RUNS   := $(shell $(PYTHON) -c \
+  'import json; print(" ".join(a.replace("+", "").replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+ASSERT_FLAGS  := --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+  --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+  --build-jobs 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
+
+# A run passes when it exits 0, prints no ASSERT FAIL, and its last line
+# before the simulator's closing report is BENCH PASS.
+check-assert:
+	@test -n "$(strip $(ASSERT_FILES))" -a -n "$(strip $(ASSERT_RUNS))" || { echo "FAIL  check-assert: no RTL or runs in design.json"; exit 1; }
+	@rm -rf $(ASSERT_OUT) && mkdir -p $(ASSERT_OUT)
+	verilator $(ASSERT_FLAGS) --Mdir $(ASSERT_OUT)/obj --top-module pwc_tb -o bench \
+	  models/*.v $(ASSERT_FILES) tb/pwc_tb.sv tb/pwc_assert.sv > $(ASSERT_OUT)/build.log 2>&1 \
+	  || { tail -n 20 $(ASSERT_OUT)/build.log; echo "FAIL  check-assert: build"; exit 1; }
+	@status=0; \
+	for run in $(ASSERT_RUNS); do \
+	  log=$(ASSERT_OUT)/run.$$run.log; \
+	  $(ASSERT_OUT)/obj/bench +verilator+seed+1 $$(echo +$$run | sed 's/,/ +/g') +period_ns=$(ASSERT_PERIOD) > $$log 2>&1; \
+	  code=$$?; \
+	  last=$$(grep -v '^- ' $$log | grep -v '^$$' | tail -n 1); \
+	  if [ $$code -eq 0 ] && ! grep -q 'ASSERT FAIL' $$log && [ "$$last" = "BENCH PASS" ]; then \
+	    echo "PASS  check-assert $$run"; \
+	  else \
+	    echo "FAIL  check-assert $$run (exit $$code)"; grep -m 3 -E 'ASSERT FAIL|BENCH FAIL|%Error' $$log; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 check-util:
 	@mkdir -p $(CHECKS)
 	CHECK_DB=$(OUT)/3_floorplan.odb FLOORPLAN_DB=$(OUT)/3_floorplan.odb \
@@ -302,7 +397,7 @@ paths:
 # The clock check needs a tree, so it is left out until 8_cts.odb exists.
 checks:
 	@status=0; summary=""; \
-	targets="check-util check-vt check-x check-loop check-scan picture"; \
+	targets="check-util check-vt check-x check-loop check-gates check-assert check-scan check-views picture"; \
 	if [ -n "$(CLOCK_DB)" ]; then targets="$$targets check-clock"; \
 	else summary="NOTE  check-clock: no database after clock tree synthesis yet"$$'\n'; fi; \
 	for target in $$targets; do \

@@ -207,7 +207,8 @@ loads the committed set into a holding register, which has no reset, and then
 passes it to the core in a four-phase request and acknowledge handshake. The
 holding register loads only when a transfer starts, once the previous request
 has been low for at least two ``hclk`` cycles and its acknowledge has
-returned. The core captures the whole set on the synchronized rising edge of
+returned, and never in the first two ``hclk`` cycles after a fabric reset.
+The core captures the whole set on the synchronized rising edge of
 the request and uses it for the PRGs whose first beat it accepts afterwards.
 
 A COMMIT while a transfer is in flight sets COMMIT_PENDING. Further commits
@@ -347,46 +348,116 @@ reset values automatically (Section 6.1).
 8 Requests that meet
 ====================
 
-The table gives the outcome wherever two requests can meet on one address or
-resource.
+Two requests can meet on one register, on the configuration crossing or on
+one of the block's RAMs. The table below gives the outcome of each case and
+the check that covers it. A testbench check is named by its run and by the
+text that follows ``meet:`` in its failure message. Where no port shows the
+resource, the check is an assertion bound into the RTL, which
+``make check-assert`` runs together with the testbench.
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 55
+   :widths: 32 43 25
 
    * - Requests
      - Outcome
+     - Check
    * - W1C clear and hardware set of the same IRQ_STATUS bit on one edge
      - The bit stays set.
+     - test=regs, W1C clear and hardware set on one edge
+   * - IRQ_STATUS read whose data phase ends on the edge of a hardware set
+     - Returns the value before the set.
+     - test=regs, IRQ_STATUS read on the edge of a hardware set
+   * - PRG_COUNT read whose data phase ends on the edge of an increment
+     - Returns the value before the increment.
+     - test=regs, PRG_COUNT read on the edge of an increment
    * - COMMIT while a transfer is in flight
-     - COMMIT_PENDING is set, and the committed set as it stands when the
-       transfer ends is sent next.
+     - COMMIT_PENDING is set, and further commits merge with it. The
+       committed set as it stands when the transfer completes is sent next.
+     - test=config, COMMIT while a transfer is in flight
+   * - COMMIT on the edge that starts a transfer
+     - The starting transfer carries the committed set from before the
+       COMMIT. COMMIT_PENDING is set, and a second transfer sends the new set.
+     - test=config, COMMIT on the edge a transfer starts
+   * - COMMIT on the edge on which a transfer completes (XFER_BUSY falls)
+     - COMMIT_PENDING is set, and a transfer of the new set starts one edge
+       later.
+     - test=config, COMMIT on the edge a transfer completes
+   * - STATUS read whose data phase ends on the edge that clears
+       COMMIT_PENDING
+     - Returns COMMIT_PENDING set and XFER_BUSY clear. The next read returns
+       XFER_BUSY set, so the two bits never both read 0 while a commit
+       waits.
+     - test=config, STATUS read on the edge COMMIT_PENDING clears
    * - Write to COUNT, ALPHA or RECIP while a transfer is in flight
      - The transfer carries the set of the earlier COMMIT. The write takes
        effect in the engine only at the next COMMIT.
+     - test=config, write to COUNT, ALPHA or RECIP during a transfer
    * - COMMIT while the core is in reset
      - The transfer waits for the core to leave reset. The core ends with the
        newest committed set.
+     - test=core_reset, COMMIT while the core is in reset
+   * - Core reset during a configuration transfer
+     - The transfer completes after the reset, and the fabric then sends the
+       committed set again. The core ends with the newest committed set.
+     - test=core_reset, core reset during a configuration transfer
+   * - Fabric reset during a configuration transfer
+     - The core keeps the old set or takes the new set whole, never a mix.
+       XFER_BUSY can read 1 for a few cycles after the reset (Section 7).
+     - test=fabric_reset, fabric reset during a configuration transfer
+   * - COMMIT in the first cycle after a fabric reset that cut a transfer
+       short
+     - The new transfer starts once the core has dropped the acknowledge of
+       the cut transfer. The core ends with the set of the COMMIT, which is
+       the reset values unless COUNT, ALPHA or RECIP were written first.
+     - test=fabric_reset, COMMIT right after a fabric reset that cut a
+       transfer short
+   * - Load of the holding register and capture of it by the core
+     - Never at once. The holding register changes only when a transfer
+       starts (Section 6.1), so it is stable from the request until the core
+       has captured it.
+     - assertion on the holding register
    * - Capture of a new set on the edge that accepts a PRG's first beat
      - The order is free. That PRG uses the old set or the new set whole, and
        all later PRGs use the new set.
+     - test=config, capture of a new set on the edge that accepts a first
+       beat
    * - Configuration change between PRGs
      - Each PRG uses the set the core holds when its first beat is accepted,
        through to its weight set.
-   * - PRG_COUNT read whose data phase ends on the edge of an increment
-     - Returns the value before the increment.
-   * - IRQ_STATUS read whose data phase ends on the edge of a hardware set
-     - Returns the value before the set.
+     - test=config, configuration change between PRGs
+   * - Core reset while the output FIFO holds weight sets and
+       ``m_axis_tready`` is low
+     - ``m_axis_tvalid`` falls within four ``clk`` cycles although the beat
+       was not taken. The held sets are dropped without PRG_DONE, and the
+       first weight set after the reset belongs to the first PRG sent after
+       it.
+     - test=core_reset, core reset with weights held and m_axis_tready low
    * - Write and read of one intake bank
      - Never both. A bank is written only while it is being filled and read
        only while it is full.
+     - assertion, write and read of one intake bank
    * - Read and write of one working SRAM word in one cycle
      - Never issued by the engine.
+     - assertion, read and write of one working SRAM word in one cycle
    * - Write and read of one output FIFO slot
      - Never both. A slot is written only while free and read only after it
        is committed.
+     - assertion, write and read of one output FIFO slot
    * - Core reset and fabric reset at once
      - Each acts as in Section 7. No event is created.
+     - test=both_resets, core reset and fabric reset at once
+
+The races on one edge are driven so that they land on it. Register reads and
+W1C writes go out on every edge while an event arrives, and ``irq``, which
+rises one edge after IRQ_STATUS, marks the edge of the set. STATUS reads on
+every edge show the edges on which XFER_BUSY falls and COMMIT_PENDING clears.
+``clk`` and ``hclk`` return to the same phase every 943 ``hclk`` cycles, and
+sequences started at the same point of that period see the same edges. The
+COMMIT on the completing edge is placed from a measuring pass at that point.
+The first beat of a PRG is offered one ``clk`` cycle later in each step until
+the PRG takes the new set, so the last step that keeps the old set has its
+first beat accepted on the capture edge.
 
 9 Test pins
 ===========

@@ -525,6 +525,10 @@ for the one-cycle pulses of ``pwc_seq``, because a pulse needs an edge to end.
 The intake, the crossings, the register file and the clock pins of all SRAM
 macros run on the ungated clocks.
 
+A unit with no work has its gate closed, so that its flops see no edge of
+``clk``, and register accesses open no gate. With ``scan_en`` at 1 every gate
+passes every edge of ``clk``.
+
 6.4 Crossings
 -------------
 
@@ -549,7 +553,14 @@ request low for the two previous ``hclk`` cycles. The core captures it on the
 synchronized rising edge of the request. The two-cycle quiet period covers a
 core that still acts on a request that fell up to three ``clk`` cycles
 earlier, and the two cycles that the synchronizers need after a fabric reset.
-This margin comes from analysis, and no test exercises it.
+The first case arises when a core reset drops the acknowledge while the
+request is up, so that the core captures the set again after its reset. After
+a fabric reset, COMMIT_PENDING and the configuration-missing level take two
+cycles as well, so a load comes no earlier even without the quiet period. An
+own assertion fires if the holding register changes while the request is up
+or inside the quiet period (Emersonite-PWC Verification Plan, Section 3). A
+copy of the RTL without the quiet condition fails it in the core reset runs
+of the testbench and passes every testbench check at the ports.
 
 Each event class crosses back in its own four-phase handshake behind a
 two-bit saturating counter of pending events. The event synchronizers and the

@@ -87,3 +87,33 @@ reason = "core reset, asserted asynchronously and released through the two-flop 
 [[retimed]]
 registers = ["u_select.entry_valid"]
 reason    = "entry_valid[0] has no reset and only ever loads 1, so synthesis ties it to 1; candidate 0 of every PRG masks it"
+
+# -----------------------------------------------------------------------------
+# Faults
+# -----------------------------------------------------------------------------
+
+# Copies of the clock-gate mutants that the sign-off bench cannot see, because
+# no port shows a gated clock
+
+[[fault]]
+patch   = "tests/faults/gate_outfifo_scan.patch"
+command = "make check-gates"
+says    = "FAIL  scan: outfifo_clk gave 0 edges"
+
+[[fault]]
+patch   = "tests/faults/gate_engine_busy.patch"
+command = "make check-gates"
+says    = "FAIL  idle: engine_clk gave"
+
+[[fault]]
+patch   = "tests/faults/gate_outfifo_busy.patch"
+command = "make check-gates"
+says    = "FAIL  idle: outfifo_clk gave"
+
+# The crossing's quiet time, which only the own assertion on the holding
+# register sees
+
+[[fault]]
+patch   = "tests/faults/cdc_no_quiet.patch"
+command = "make check-assert"
+says    = "ASSERT FAIL holding register changed"

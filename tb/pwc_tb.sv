@@ -46,6 +46,7 @@ module pwc_tb;
   localparam int  CORE_RELEASE_EDGES = 4;
 
   localparam int  OUTPUT_BEATS   = 32;
+  localparam int  HCLK_PS        = 2500;
   localparam int  LOAD_WORDS     = 65536;
   localparam int  TRACE_DEPTH    = 256;
   localparam int  SATURATED      = 1 << 30;
@@ -196,6 +197,8 @@ module pwc_tb;
   int          core_cycle;
   int          hcycle;
   bit          finished;
+  event        test_start;
+  bit          test_done;
 
   // vectors
   string       case_names[$];
@@ -265,6 +268,9 @@ module pwc_tb;
   // AHB master and monitor
   ahb_op_t     ahb_ops[$];
   logic [31:0] ahb_rdata[$];
+  int          ahb_end_cycle[$];
+  real         ahb_end_time[$];
+  int          ahb_ops_finished;
   bit          ahb_busy;
   bit          ahb_immediate;
   int          ahb_done_cycle;
@@ -274,6 +280,11 @@ module pwc_tb;
   bit          irq_seen;
   logic        irq_trace [0:TRACE_DEPTH-1];
   int          prg_count_base;
+  int          changes_in_flight;
+
+  // row of Interface Section 8 under test, named in any failure
+  string       meet_row;
+  real         rst_fall_time;
 
   // random sources
   int unsigned in_rng;
@@ -336,6 +347,7 @@ module pwc_tb;
   function automatic void fail(input string why);
     if (!finished) begin
       finished = 1'b1;
+      if (meet_row != "") why = {"meet: ", meet_row, ": ", why};
       $display("BENCH FAIL %s (test %s, %0.3f ns)", why, test_name, $realtime);
       $error("%s", why);
       $finish;
@@ -349,12 +361,12 @@ module pwc_tb;
       "stalls":       return 12000;
       "counts":       return 8000;
       "extremes":     return 10000;
-      "regs":         return 12000;
-      "core_reset":   return 90000;
-      "fabric_reset": return 22000;
+      "regs":         return 16000;
+      "core_reset":   return 110000;
+      "fabric_reset": return 33000;
       "framing":      return 20000;
       "backpressure": return 18000;
-      "config":       return 12000;
+      "config":       return 60000;
       "both_resets":  return 12000;
       default:        return 1000;
     endcase
@@ -536,7 +548,10 @@ module pwc_tb;
   // Core side: reset tracking, intake driver, output monitor
   // ==========================================================================
 
-  always @(negedge rst_n) rst_fall_events++;
+  always @(negedge rst_n) begin
+    rst_fall_events++;
+    rst_fall_time = $realtime;
+  end
   always @(posedge rst_n) rst_rise_events++;
 
   function automatic void core_reset_acts();
@@ -858,7 +873,10 @@ module pwc_tb;
     string   what;
     op   = ahb_ops[index];
     what = $sformatf("%s of %s (hsize %0d)", op.write ? "write" : "read", ahb_op_builder::reg_name(op.addr), op.size);
-    ahb_rdata[index] = hrdata;
+    ahb_rdata[index]     = hrdata;
+    ahb_end_cycle[index] = hcycle;
+    ahb_end_time[index]  = $realtime;
+    ahb_ops_finished++;
     if (op.error) begin
       if (hresp !== 1'b1 || !error_seen || waits != 1)
         fail($sformatf("%s: expected a two-cycle ERROR response", what));
@@ -885,7 +903,14 @@ module pwc_tb;
     total = ahb_ops.size();
     if (total == 0) return;
     ahb_rdata.delete();
-    for (int i = 0; i < total; i++) ahb_rdata.push_back('0);
+    ahb_end_cycle.delete();
+    ahb_end_time.delete();
+    for (int i = 0; i < total; i++) begin
+      ahb_rdata.push_back('0);
+      ahb_end_cycle.push_back(-1);
+      ahb_end_time.push_back(-1.0);
+    end
+    ahb_ops_finished = 0;
 
     if (!immediate) begin
       @(hclk_edge);
@@ -998,6 +1023,32 @@ module pwc_tb;
     repeat (cycles) @(clk_sample);
   endtask
 
+  // clk and hclk come back to the same phase after a whole number of hclk
+  // cycles (943 at 0.943 ns), so sequences started on one slot of that
+  // repeat meet the same clk edges.
+  function automatic int phase_cycles();
+    int clk_ps;
+    int a;
+    int b;
+    int rest;
+    clk_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    a = clk_ps;
+    b = HCLK_PS;
+    while (b != 0) begin
+      rest = a % b;
+      a    = b;
+      b    = rest;
+    end
+    return clk_ps / a;
+  endfunction
+
+  task automatic wait_phase(input int slot);
+    int cycles;
+    cycles = phase_cycles();
+    if (fabric_on_clk || cycles > 4000) fail($sformatf("clk and hclk repeat their phase only every %0d hclk cycles", cycles));
+    do @(hclk_sample); while (hcycle % cycles != slot);
+  endtask
+
   // The register changes on the edge that ends the data phase (sampled as
   // cycle c0) and irq one edge later, so it is checked at c0+1 and c0+2.
   task automatic check_irq_step(input logic old_level, input logic new_level, input string what);
@@ -1007,6 +1058,40 @@ module pwc_tb;
     if (irq_trace[(c0 + 1) % TRACE_DEPTH] !== old_level || irq_trace[(c0 + 2) % TRACE_DEPTH] !== new_level)
       fail($sformatf("%s: irq went %b then %b, expected %b then %b", what,
                      irq_trace[(c0 + 1) % TRACE_DEPTH], irq_trace[(c0 + 2) % TRACE_DEPTH], old_level, new_level));
+  endtask
+
+  // Holds the last beat of a PRG at the sink, runs ahb_ops back to back and
+  // lets the beat go six hclk cycles in, so that PRG_DONE lands inside the
+  // sequence. With IRQ_ENABLE.PRG_DONE set and IRQ_STATUS clear, irq rises
+  // one edge after the set, which gives set_op, the op whose data phase ends
+  // on the set edge. It must have an op after it.
+  task automatic event_in_window(input int prg, output int set_op);
+    int first_high;
+    out_mode = READY_BEFORE_LAST;
+    push_prg(prg);
+    while (!(sb_queue.size() > 0 && sb_beat == OUTPUT_BEATS - 1 && m_axis_tvalid === 1'b1)) begin
+      @(clk_sample);
+      if (items_done == items_pushed && sb_queue.size() == 0) fail("weight set ended without being held");
+    end
+    wait_core(20);
+    if (irq !== 1'b0) fail("irq high before the sequence");
+    irq_seen = 1'b0;
+    fork
+      ahb_run(1'b0);
+      begin
+        wait_fabric(6);
+        out_mode = READY_ALWAYS;
+      end
+    join
+    first_high = -1;
+    for (int c = ahb_end_cycle[0]; c <= ahb_end_cycle[ahb_ops.size() - 1]; c++) begin
+      if (first_high < 0 && irq_trace[c % TRACE_DEPTH] === 1'b1) first_high = c;
+    end
+    set_op = first_high - 2 - ahb_end_cycle[0];
+    if (first_high < 0 || set_op < 0 || set_op + 1 >= ahb_ops.size() ||
+        ahb_end_cycle[set_op] != first_high - 2 || ahb_end_cycle[set_op + 1] != first_high - 1)
+      fail($sformatf("PRG_DONE not set inside the sequence (irq first high at sample %0d, sequence %0d to %0d)",
+                     first_high, ahb_end_cycle[0], ahb_end_cycle[ahb_ops.size() - 1]));
   endtask
 
   // ==========================================================================
@@ -1105,6 +1190,7 @@ module pwc_tb;
       if (pool[ids[k]].settings != core_cfg) begin
         wait_started(items_pushed);
         program_config(pool[ids[k]].settings);
+        if (drv_active || sb_queue.size() > 0) changes_in_flight++;
       end
       push_prg(ids[k]);
     end
@@ -1146,6 +1232,46 @@ module pwc_tb;
       if (polls > 100) fail($sformatf("%s: STATUS stays %08h", what, status));
     end
   endtask
+
+  // The shortest two good PRGs that differ in count, alpha and recip. Under
+  // the other's set either one is discarded, so a mixed set cannot pass.
+  function automatic void pick_probes(input id_list_t ids, output int probe_a, output int probe_b);
+    int best;
+    probe_a = -1;
+    probe_b = -1;
+    best    = 1 << 30;
+    foreach (ids[i]) begin
+      foreach (ids[j]) begin
+        if (i < j && pool[ids[i]].good && pool[ids[j]].good &&
+            pool[ids[i]].settings.count != pool[ids[j]].settings.count &&
+            pool[ids[i]].settings.alpha != pool[ids[j]].settings.alpha &&
+            pool[ids[i]].settings.recip != pool[ids[j]].settings.recip &&
+            pool[ids[i]].beats + pool[ids[j]].beats < best) begin
+          probe_a = ids[i];
+          probe_b = ids[j];
+          best    = pool[ids[i]].beats + pool[ids[j]].beats;
+        end
+      end
+    end
+    if (probe_a < 0) fail("no two good PRGs that differ in count, alpha and recip");
+  endfunction
+
+  function automatic ahb_op_t op_config(input int index, input config_t settings);
+    case (index)
+      0:       return ahb_op_builder::op_write(REG_COUNT, 32'(settings.count));
+      1:       return ahb_op_builder::op_write(REG_ALPHA, 32'(settings.alpha));
+      default: return ahb_op_builder::op_write(REG_RECIP, 32'(settings.recip));
+    endcase
+  endfunction
+
+  // First read of ahb_rdata from index first on that shows COMMIT_PENDING
+  // clear, or -1
+  function automatic int pending_clear(input int first);
+    for (int i = first; i < ahb_rdata.size(); i++) begin
+      if ((ahb_rdata[i] & COMMIT_PENDING) == 0) return i;
+    end
+    return -1;
+  endfunction
 
   // Every weight set is in, PRG_COUNT counts them all and no error is flagged.
   task automatic final_counts(input int expected, input string what);
@@ -1233,6 +1359,7 @@ module pwc_tb;
 
   function automatic void init_state();
     finished          = 1'b0;
+    test_done         = 1'b0;
     committed_cfg     = RESET_CONFIG;
     core_cfg          = RESET_CONFIG;
     rst_fall_events   = 0;
@@ -1287,6 +1414,10 @@ module pwc_tb;
     error_first       = 1'b0;
     irq_seen          = 1'b0;
     prg_count_base    = 0;
+    changes_in_flight = 0;
+    meet_row          = "";
+    rst_fall_time     = -1.0;
+    ahb_ops_finished  = 0;
     for (int i = 0; i < TRACE_DEPTH; i++) irq_trace[i] = 1'b0;
     in_rng            = 32'h1234_5678 ^ (32'(seed) * 32'h9E37_79B9);
     out_rng           = 32'h8765_4321 ^ (32'(seed) * 32'h85EB_CA6B);
@@ -1462,6 +1593,7 @@ module pwc_tb;
     id_list_t    ids;
     ahb_op_t     op;
     int          done_before;
+    int          set_op;
     ids = case_prgs("workload");
 
     // reset values
@@ -1661,30 +1793,20 @@ module pwc_tb;
     reg_write(REG_IRQ_STATUS, FRAME_ERROR);
 
     // PRG_DONE arrives while every edge clears it
+    meet_row = "W1C clear and hardware set on one edge";
     reg_write(REG_IRQ_ENABLE, PRG_DONE);
-    out_mode = READY_BEFORE_LAST;
-    push_prg(ids[2]);
     done_before = prgs_out;
-    while (!(sb_queue.size() > 0 && sb_beat == OUTPUT_BEATS - 1 && m_axis_tvalid === 1'b1)) begin
-      @(clk_sample);
-      if (items_done == items_pushed && sb_queue.size() == 0) fail("weight set ended without being held");
-    end
-    wait_core(20);
-    irq_seen = 1'b0;
     ahb_ops.delete();
     repeat (60) ahb_ops.push_back(ahb_op_builder::op_write(REG_IRQ_STATUS, PRG_DONE));
-    fork
-      ahb_run(1'b0);
-      begin
-        wait_fabric(6);
-        out_mode = READY_ALWAYS;
-      end
-    join
+    event_in_window(ids[2], set_op);
     wait_fabric(4);
     if (prgs_out != done_before + 1) fail("held weight set did not complete");
     if (!irq_seen) fail("PRG_DONE lost against a W1C clear on the same edge");
+    if (irq_trace[(ahb_end_cycle[set_op] + 3) % TRACE_DEPTH] !== 1'b0)
+      fail("irq high for more than one cycle, so the W1C on the next edge did not clear PRG_DONE");
     reg_expect(REG_IRQ_STATUS, 32'h0, "after the clears");
     reg_expect(REG_PRG_COUNT, 32'd2, "after the clears");
+    meet_row = "";
 
     // PRG_COUNT over back-to-back PRGs
     reg_write(REG_IRQ_ENABLE, 32'h0);
@@ -1692,6 +1814,31 @@ module pwc_tb;
     wait_drained(4000, "PRG_COUNT");
     wait_prg_count(4, "back-to-back PRGs");
     reg_write(REG_IRQ_STATUS, PRG_DONE);
+    reg_expect(REG_IRQ_STATUS, 32'h0, "after back-to-back PRGs");
+
+    // reads whose data phase ends on the edge of a hardware set
+    meet_row = "IRQ_STATUS read on the edge of a hardware set";
+    reg_write(REG_IRQ_ENABLE, PRG_DONE);
+    ahb_ops.delete();
+    repeat (40) ahb_ops.push_back(ahb_op_builder::op_read(REG_IRQ_STATUS));
+    event_in_window(ids[5], set_op);
+    if (ahb_rdata[set_op] != 32'h0 || ahb_rdata[set_op + 1] != PRG_DONE)
+      fail($sformatf("reads ending on the set edge and the next returned %08h and %08h, expected 0 and %08h",
+                     ahb_rdata[set_op], ahb_rdata[set_op + 1], PRG_DONE));
+    reg_write(REG_IRQ_STATUS, PRG_DONE);
+
+    meet_row = "PRG_COUNT read on the edge of an increment";
+    ahb_ops.delete();
+    repeat (40) ahb_ops.push_back(ahb_op_builder::op_read(REG_PRG_COUNT));
+    event_in_window(ids[6], set_op);
+    if (ahb_rdata[set_op] != 32'd5 || ahb_rdata[set_op + 1] != 32'd6)
+      fail($sformatf("reads ending on the increment edge and the next returned %0d and %0d, expected 5 and 6",
+                     ahb_rdata[set_op], ahb_rdata[set_op + 1]));
+    meet_row = "";
+    wait_drained(3000, "PRGs of the read races");
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    reg_write(REG_IRQ_STATUS, PRG_DONE);
+    reg_expect(REG_PRG_COUNT, 32'd6, "end of test=regs");
     reg_expect(REG_IRQ_STATUS, 32'h0, "end of test=regs");
   endtask
 
@@ -1722,6 +1869,12 @@ module pwc_tb;
     int          fresh;
     int          lower;
     int          latency;
+    int          done_before;
+    int          caught;
+    int          first_read;
+    int          next_read;
+    config_t     first_set;
+    config_t     second_set;
     resets  = case_prgs("resets");
     configs = case_prgs("config");
     if (resets.size() < 4) fail("resets holds fewer than 4 PRGs");
@@ -1740,6 +1893,7 @@ module pwc_tb;
     quiet_core_reset(3, "core reset after two PRGs");
 
     // COMMIT while the core is in reset: the core ends with that set
+    meet_row = "COMMIT while the core is in reset";
     fresh = -1;
     foreach (configs[k]) begin
       if (fresh < 0 && pool[configs[k]].good && pool[configs[k]].settings != core_cfg) fresh = configs[k];
@@ -1754,6 +1908,7 @@ module pwc_tb;
     core_cfg = pool[fresh].settings;
     run_plan('{fresh});
     wait_drained(3000, "PRG after the COMMIT in reset");
+    meet_row = "";
 
     // mid-traffic reset while a weight set is leaving
     run_plan('{resets[0]});
@@ -1797,6 +1952,75 @@ module pwc_tb;
       wait_drained(3000, $sformatf("PRG after the pulse at lead %0d", lead));
     end
 
+    // core reset while the sink holds m_axis_tready low over three weight sets
+    meet_row = "core reset with weights held and m_axis_tready low";
+    wait_core(100);
+    reg_read(REG_PRG_COUNT, count);
+    done_before = prgs_out;
+    out_mode = READY_NEVER;
+    run_plan('{resets[1], resets[2], resets[3]});
+    wait_items(items_pushed, 3000, "PRGs for the held weight sets");
+    wait_core(1500);
+    if (m_axis_tvalid !== 1'b1 || prgs_out != done_before) fail("no weight set held at the sink before the reset");
+    core_reset(30, 1'b0);
+    wait_core(CORE_RELEASE_EDGES + 1);
+    out_mode = READY_ALWAYS;
+    repeat (600) begin
+      @(clk_sample);
+      if (m_axis_tvalid === 1'b1) fail("weight beat offered after the reset before any PRG was sent");
+    end
+    reg_expect(REG_PRG_COUNT, count, "PRG_COUNT after the held weight sets were dropped");
+    wait_core_ready("core reset with weights held");
+    run_plan('{resets[0]});
+    wait_drained(3000, "PRG after the held weight sets were dropped");
+    meet_row = "";
+
+    // A COMMIT of the resets set, a COMMIT of another set a few edges later,
+    // and a 0.5 ns rst_n pulse lead clk cycles after the first COMMIT. Some
+    // leads clear the core's acknowledge just after the fabric has seen it,
+    // which is where the quiet period holds back the load of the pending set.
+    // XFER_BUSY in the first read after rst_n falls can only come from the
+    // first transfer, because the reset needs longer to reach the fabric.
+    meet_row = "core reset during a configuration transfer";
+    first_set  = pool[resets[0]].settings;
+    second_set = pool[fresh].settings;
+    caught     = 0;
+    for (int lead = 3; lead <= 10; lead++) begin
+      ahb_ops.delete();
+      for (int i = 0; i < 3; i++) ahb_ops.push_back(op_config(i, first_set));
+      ahb_ops.push_back(ahb_op_builder::op_write(REG_CTRL, 32'h1));
+      for (int i = 0; i < 3; i++) begin
+        if (op_config(i, first_set).wdata != op_config(i, second_set).wdata)
+          ahb_ops.push_back(op_config(i, second_set));
+      end
+      ahb_ops.push_back(ahb_op_builder::op_write(REG_CTRL, 32'h1));
+      first_read = ahb_ops.size();
+      repeat (12) ahb_ops.push_back(ahb_op_builder::op_read(REG_STATUS));
+      ahb_ops_finished = 0;
+      fork
+        ahb_run(1'b0);
+        begin
+          wait (ahb_ops_finished >= 4);
+          wait_core(lead);
+          core_reset_pulse(1'b0);
+        end
+      join
+      committed_cfg = second_set;
+      next_read = -1;
+      for (int i = ahb_ops.size() - 1; i >= 4; i--) if (ahb_end_time[i] > rst_fall_time) next_read = i;
+      if (next_read >= first_read) begin
+        if ((ahb_rdata[next_read] & XFER_BUSY) == 0)
+          fail($sformatf("lead %0d: STATUS %08h right after rst_n fell shows no transfer", lead, ahb_rdata[next_read]));
+        caught++;
+      end
+      wait_core_ready($sformatf("core reset %0d cycles after a COMMIT", lead));
+      core_cfg = second_set;
+      push_prg(fresh);
+      wait_drained(3000, $sformatf("PRG after the core reset at lead %0d", lead));
+    end
+    if (caught == 0) fail("no STATUS read followed rst_n falling while the transfer was in flight");
+    meet_row = "";
+
     // dropped PRGs are not counted, and at most those in flight are lost
     wait_core(200);
     reg_read(REG_PRG_COUNT, count);
@@ -1817,12 +2041,16 @@ module pwc_tb;
     id_list_t    configs;
     int          probe_a;
     int          probe_b;
-    int          best;
     int          held;
     int          other;
+    int          kept;
+    int          taken;
+    int          cut;
     string       outcomes;
+    id_list_t    full;
     resets  = case_prgs("resets");
     configs = case_prgs("config");
+    full    = case_prgs("workload");
     if (pool[resets[0]].settings == RESET_CONFIG)
       fail("resets uses the reset configuration, so a kept configuration cannot be told apart");
 
@@ -1876,33 +2104,27 @@ module pwc_tb;
 
     // probes of different count, alpha and recip: only the one matching the
     // set in the core gives weights, the other is discarded
-    probe_a = -1;
-    probe_b = -1;
-    best    = 1 << 30;
-    foreach (configs[i]) begin
-      foreach (configs[j]) begin
-        if (i < j && pool[configs[i]].good && pool[configs[j]].good &&
-            pool[configs[i]].settings.count != pool[configs[j]].settings.count &&
-            pool[configs[i]].settings.alpha != pool[configs[j]].settings.alpha &&
-            pool[configs[i]].settings.recip != pool[configs[j]].settings.recip &&
-            pool[configs[i]].beats + pool[configs[j]].beats < best) begin
-          probe_a = configs[i];
-          probe_b = configs[j];
-          best    = pool[configs[i]].beats + pool[configs[j]].beats;
-        end
-      end
-    end
-    if (probe_a < 0) fail("config holds no two PRGs that differ in count, alpha and recip");
+    pick_probes(configs, probe_a, probe_b);
 
+    meet_row = "fabric reset during a configuration transfer";
     program_config(pool[probe_a].settings);
     held     = probe_a;
     outcomes = "";
+    kept     = 0;
+    taken    = 0;
+    cut      = 0;
     for (int offset = 0; offset <= 7; offset++) begin
       other = held == probe_a ? probe_b : probe_a;
-      // hresetn is first sampled low offset+1 edges after the COMMIT is written
-      write_config(pool[other].settings);
-      repeat (offset) @(hclk_edge);
-      #(DRIVE_DELAY_NS);
+
+      // hresetn is first sampled low offset+1 edges after the COMMIT is
+      // written, and a STATUS read ends on each edge in between
+      ahb_ops.delete();
+      for (int i = 0; i < 3; i++) ahb_ops.push_back(op_config(i, pool[other].settings));
+      ahb_ops.push_back(ahb_op_builder::op_write(REG_CTRL, 32'h1));
+      repeat (offset) ahb_ops.push_back(ahb_op_builder::op_read(REG_STATUS));
+      ahb_run(1'b0);
+      committed_cfg = pool[other].settings;
+      if (offset > 0 && (ahb_rdata[3 + offset] & XFER_BUSY) != 0) cut++;
       fabric_reset_now();
       repeat (2) @(hclk_edge);
       #(DRIVE_DELAY_NS);
@@ -1913,12 +2135,51 @@ module pwc_tb;
       wait_drained(3000, $sformatf("probes after a fabric reset at offset %0d", offset));
       wait_irq_status(FRAME_ERROR, $sformatf("discarded probe at offset %0d", offset));
       reg_write(REG_IRQ_STATUS, 32'h7);
+      if (last_matched == other) taken++;
+      else kept++;
       outcomes = {outcomes, $sformatf(" %0d:%s", offset, last_matched == other ? "new" : "old")};
       held = last_matched;
       core_cfg = pool[held].settings;
     end
-    $display("fabric reset inside a transfer, offset:set%s", outcomes);
+    $display("fabric reset inside a transfer, offset:set%s, %0d with XFER_BUSY one edge before the reset",
+             outcomes, cut);
+    if (kept == 0 || taken == 0 || cut == 0)
+      fail($sformatf("no offset cut a transfer in flight (%0d kept the old set, %0d took the new, %0d busy before the reset)",
+                     kept, taken, cut));
     wait_prg_count(1, "after the last probe");
+
+    // A fabric reset of one edge cuts a transfer of a probe set, and the
+    // first transfer after it is a COMMIT of the reset values. The core may
+    // still hold the cut request when the COMMIT is taken, and must end with
+    // the reset values whole.
+    meet_row = "COMMIT right after a fabric reset that cut a transfer short";
+    cut = 0;
+    for (int offset = 1; offset <= 5; offset++) begin
+      other = held == probe_a ? probe_b : probe_a;
+      write_config(pool[other].settings);
+      repeat (offset) @(hclk_edge);
+      #(DRIVE_DELAY_NS);
+      fabric_reset_now();
+      @(hclk_edge);
+      #(DRIVE_DELAY_NS);
+      hresetn = 1'b1;
+      ahb_ops.delete();
+      ahb_ops.push_back(ahb_op_builder::op_write(REG_CTRL, 32'h1));
+      repeat (8) ahb_ops.push_back(ahb_op_builder::op_read(REG_STATUS));
+      ahb_run(1'b1);
+      if ((ahb_rdata[1] & COMMIT_PENDING) == 0)
+        fail($sformatf("offset %0d: STATUS %08h after the COMMIT shows no COMMIT_PENDING", offset, ahb_rdata[1]));
+      if ((ahb_rdata[1] & XFER_BUSY) != 0) cut++;
+      wait_core_ready($sformatf("COMMIT after the reset at offset %0d", offset));
+      core_cfg = RESET_CONFIG;
+      push_prg(full[offset]);
+      wait_drained(3000, $sformatf("PRG after the reset at offset %0d", offset));
+      held = other;
+    end
+    $display("fabric reset then COMMIT: %0d of 5 offsets found the core holding the cut request", cut);
+    if (cut == 0) fail("no offset found the core still holding the cut request when the COMMIT was taken");
+    meet_row = "";
+    wait_prg_count(1, "after the COMMITs of the reset values");
   endtask
 
   // ==========================================================================
@@ -2029,7 +2290,19 @@ module pwc_tb;
     id_list_t    ids;
     config_t     target;
     logic [15:0] interim_recip;
+    logic [31:0] status;
+    logic [31:0] measured[$];
+    string       outcomes;
     int          pick;
+    int          clear;
+    int          done;
+    int          slot;
+    int          probe_a;
+    int          probe_b;
+    int          held;
+    int          other;
+    int          flip;
+    int          added;
     ids = case_prgs("config");
     for (int k = 1; k < ids.size(); k++) begin
       if (pool[ids[k]].settings.count == pool[ids[k - 1]].settings.count ||
@@ -2039,10 +2312,15 @@ module pwc_tb;
     end
 
     // a new set for every PRG
+    meet_row = "configuration change between PRGs";
+    changes_in_flight = 0;
     run_plan(ids);
     wait_drained(ids.size() * 1000 + 4000, "config");
+    if (changes_in_flight == 0) fail("no new set reached the core while an earlier PRG was in flight");
+    meet_row = "";
 
     // commits behind a transfer in flight merge and are sent after it
+    meet_row = "COMMIT while a transfer is in flight";
     pick = ids[0];
     target = pool[pick].settings;
     interim_recip = target.recip == 16'h0100 ? 16'h0200 : 16'h0100;
@@ -2055,17 +2333,28 @@ module pwc_tb;
     ahb_ops.push_back(ahb_op_builder::op_write(REG_CTRL, 32'h1));
     ahb_ops.push_back(ahb_op_builder::op_write(REG_RECIP, 32'(target.recip)));
     ahb_ops.push_back(ahb_op_builder::op_write(REG_CTRL, 32'h1));
-    ahb_ops.push_back(ahb_op_builder::op_read(REG_STATUS));
+    repeat (24) ahb_ops.push_back(ahb_op_builder::op_read(REG_STATUS));
     ahb_run(1'b0);
     if ((ahb_rdata[8] & COMMIT_PENDING) == 0)
       fail($sformatf("STATUS %08h after a COMMIT behind a transfer shows no COMMIT_PENDING", ahb_rdata[8]));
     committed_cfg = target;
-    wait_transfer_done("COMMIT behind a transfer");
+
+    // a read on every edge, so one ends on the edge that starts the next
+    // transfer and clears COMMIT_PENDING
+    meet_row = "STATUS read on the edge COMMIT_PENDING clears";
+    clear = pending_clear(9);
+    if (clear < 0) fail("COMMIT_PENDING still set 24 reads after the COMMIT");
+    if (ahb_rdata[clear - 1] != (CORE_READY | COMMIT_PENDING) || ahb_rdata[clear] != (CORE_READY | XFER_BUSY))
+      fail($sformatf("reads ending on the clearing edge and the next returned %08h and %08h, expected %08h and %08h",
+                     ahb_rdata[clear - 1], ahb_rdata[clear], CORE_READY | COMMIT_PENDING, CORE_READY | XFER_BUSY));
+    meet_row = "COMMIT while a transfer is in flight";
+    wait_core_ready("COMMIT behind a transfer");
     core_cfg = target;
     push_prg(pick);
     wait_drained(3000, "PRG after the merged COMMITs");
 
     // writes during a transfer wait for the next COMMIT
+    meet_row = "write to COUNT, ALPHA or RECIP during a transfer";
     pick = ids[1];
     target = pool[pick].settings;
     ahb_ops.delete();
@@ -2076,14 +2365,135 @@ module pwc_tb;
     ahb_ops.push_back(ahb_op_builder::op_write(REG_RECIP, 32'h2000));
     ahb_ops.push_back(ahb_op_builder::op_write(REG_ALPHA, 32'h0400));
     ahb_ops.push_back(ahb_op_builder::op_write(REG_COUNT, 32'd5));
+    ahb_ops.push_back(ahb_op_builder::op_read(REG_STATUS));
     ahb_run(1'b0);
+    if ((ahb_rdata[7] & XFER_BUSY) == 0)
+      fail($sformatf("STATUS %08h after the writes shows the transfer already done", ahb_rdata[7]));
     committed_cfg = target;
     wait_transfer_done("COMMIT followed by writes");
     core_cfg = target;
     push_prg(pick);
     wait_drained(3000, "PRG after writes without COMMIT");
+    added = 0;
 
-    final_counts(ids.size() + 2, "config");
+    // From idle, a COMMIT starts a transfer on the next edge, where a second
+    // COMMIT lands. Only a read ending one edge later shows both bits.
+    meet_row = "COMMIT on the edge a transfer starts";
+    pick = ids[2];
+    target = pool[pick].settings;
+    ahb_ops.delete();
+    for (int i = 0; i < 3; i++) ahb_ops.push_back(op_config(i, target));
+    ahb_ops.push_back(ahb_op_builder::op_write(REG_CTRL, 32'h1));
+    ahb_ops.push_back(ahb_op_builder::op_write(REG_CTRL, 32'h1));
+    repeat (24) ahb_ops.push_back(ahb_op_builder::op_read(REG_STATUS));
+    ahb_run(1'b0);
+    committed_cfg = target;
+    if (ahb_rdata[5] != (CORE_READY | COMMIT_PENDING | XFER_BUSY))
+      fail($sformatf("STATUS after the second COMMIT reads %08h, expected %08h",
+                     ahb_rdata[5], CORE_READY | COMMIT_PENDING | XFER_BUSY));
+    clear = pending_clear(6);
+    if (clear < 0 || ahb_rdata[clear - 1] != (CORE_READY | COMMIT_PENDING) || ahb_rdata[clear] != (CORE_READY | XFER_BUSY))
+      fail("no second transfer followed the first");
+    wait_core_ready("COMMIT on the edge a transfer starts");
+    core_cfg = target;
+    push_prg(pick);
+    wait_drained(3000, "PRG after the COMMIT on the starting edge");
+    added++;
+
+    // A first pass measures, at a fixed phase of clk against hclk, the edge
+    // on which XFER_BUSY falls after a COMMIT. The second pass, at the same
+    // phase, puts a COMMIT of a new set on that edge.
+    meet_row = "COMMIT on the edge a transfer completes";
+    pick = ids[3];
+    target = pool[pick].settings;
+    ahb_ops.delete();
+    for (int i = 0; i < 3; i++) ahb_ops.push_back(op_config(i, core_cfg));
+    ahb_run(1'b0);
+    slot = (hcycle + 20) % phase_cycles();
+    wait_phase(slot);
+    ahb_ops.delete();
+    ahb_ops.push_back(ahb_op_builder::op_write(REG_CTRL, 32'h1));
+    repeat (24) ahb_ops.push_back(ahb_op_builder::op_read(REG_STATUS));
+    ahb_run(1'b0);
+    committed_cfg = core_cfg;
+    done = -1;
+    if (ahb_rdata[1] != (CORE_READY | COMMIT_PENDING))
+      fail($sformatf("STATUS right after the COMMIT reads %08h in the measuring pass", ahb_rdata[1]));
+    for (int i = 2; i < ahb_rdata.size(); i++) begin
+      if ((ahb_rdata[i] & COMMIT_PENDING) != 0) fail("COMMIT_PENDING set twice in the measuring pass");
+      if ((ahb_rdata[i] & XFER_BUSY) != 0) done = i;
+    end
+    if (done < 5 || done + 1 >= ahb_rdata.size() || ahb_rdata[done + 1] != CORE_READY)
+      fail($sformatf("XFER_BUSY last read high at read %0d, outside 5 to 23", done));
+    measured = ahb_rdata;
+    wait_core(50);
+    wait_phase(slot);
+    ahb_ops.delete();
+    ahb_ops.push_back(ahb_op_builder::op_write(REG_CTRL, 32'h1));
+    for (int i = 0; i < 3; i++) ahb_ops.push_back(op_config(i, target));
+    repeat (done - 4) ahb_ops.push_back(ahb_op_builder::op_read(REG_STATUS));
+    ahb_ops.push_back(ahb_op_builder::op_write(REG_CTRL, 32'h1));
+    repeat (6) ahb_ops.push_back(ahb_op_builder::op_read(REG_STATUS));
+    ahb_run(1'b0);
+    committed_cfg = target;
+    for (int i = 4; i < done; i++) begin
+      if (ahb_rdata[i] != measured[i])
+        fail($sformatf("read %0d returned %08h, the measuring pass %08h", i, ahb_rdata[i], measured[i]));
+    end
+    if (ahb_rdata[done + 1] != (CORE_READY | COMMIT_PENDING) || ahb_rdata[done + 2] != (CORE_READY | XFER_BUSY))
+      fail($sformatf("reads after the COMMIT returned %08h and %08h, expected %08h and %08h",
+                     ahb_rdata[done + 1], ahb_rdata[done + 2], CORE_READY | COMMIT_PENDING, CORE_READY | XFER_BUSY));
+    $display("config: XFER_BUSY falls on the edge of read %0d after the COMMIT", done);
+    wait_core_ready("COMMIT on the edge a transfer completes");
+    core_cfg = target;
+    push_prg(pick);
+    wait_drained(3000, "PRG after the COMMIT on the completing edge");
+    added++;
+
+    // The core captures a new set while the first beat of a PRG under the
+    // old set is offered one clk cycle later at each offset. At a fixed
+    // phase the capture edge stays put, so the last offset that keeps the
+    // old set has its first beat accepted on the capture edge itself. Under
+    // the new set the probe is discarded, under the old it gives weights.
+    meet_row = "capture of a new set on the edge that accepts a first beat";
+    pick_probes(ids, probe_a, probe_b);
+    program_config(pool[probe_a].settings);
+    held     = probe_a;
+    flip     = -1;
+    outcomes = "";
+    slot     = (hcycle + 20) % phase_cycles();
+    for (int offset = 0; offset <= 15 && flip < 0; offset++) begin
+      other = held == probe_a ? probe_b : probe_a;
+      wait_phase(slot);
+      write_config(pool[other].settings);
+      wait_core(offset + 1);
+      #(SAMPLE_SKEW_NS / 2.0);
+      out_mode = READY_NEVER;
+      push_item(held, 0, pool[held].beats, 1'b1, 1'b0, -1);
+      wait_items(items_pushed, 2000, $sformatf("probe at offset %0d", offset));
+      wait_fabric(24);
+      reg_read(REG_IRQ_STATUS, status);
+      if ((status & FRAME_ERROR) != 0) begin
+        flip = offset;
+      end else begin
+        sb_queue.push_back('{held, -1});
+        added++;
+      end
+      reg_write(REG_IRQ_STATUS, 32'h7);
+      out_mode = READY_ALWAYS;
+      core_cfg = pool[other].settings;
+      push_prg(other);
+      wait_drained(3000, $sformatf("probes at offset %0d", offset));
+      added++;
+      outcomes = {outcomes, $sformatf(" %0d:%s", offset, flip == offset ? "new" : "old")};
+      held = other;
+    end
+    $display("config: capture against a first beat, offset:set%s", outcomes);
+    if (flip < 0) fail("no first beat up to offset 15 took the new set");
+    if (flip == 0) fail("the first beat at offset 0 already took the new set, so no offset met the capture edge");
+    meet_row = "";
+
+    final_counts(ids.size() + 2 + added, "config");
   endtask
 
   // ==========================================================================
@@ -2103,6 +2513,7 @@ module pwc_tb;
     wait_core(100);
 
     // fabric first, then core, and the core released alone
+    meet_row = "core reset and fabric reset at once";
     fabric_reset_assert();
     wait_fabric(2);
     core_reset_assert(1'b0);
@@ -2129,6 +2540,7 @@ module pwc_tb;
     wait_prg_count(1, "after both resets");
     wait_fabric(3);
     if (irq !== 1'b1) fail("irq low with PRG_DONE set and enabled");
+    meet_row = "";
 
     // and takes a new set as usual
     run_plan('{resets[1]});
@@ -2163,6 +2575,97 @@ module pwc_tb;
     wait_prg_count(2, "end of test=both_resets");
   endtask
 
+  // Each test runs in a process of its own, because every task is inlined
+  // into its caller and a single process holding all tests took minutes to
+  // build.
+  initial begin : run_workload
+    @(test_start);
+    if (test_name == "workload") begin
+      test_workload();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_stalls
+    @(test_start);
+    if (test_name == "stalls") begin
+      test_stalls();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_counts
+    @(test_start);
+    if (test_name == "counts") begin
+      test_counts();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_extremes
+    @(test_start);
+    if (test_name == "extremes") begin
+      test_extremes();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_regs
+    @(test_start);
+    if (test_name == "regs") begin
+      test_regs();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_core_reset
+    @(test_start);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_fabric_reset
+    @(test_start);
+    if (test_name == "fabric_reset") begin
+      test_fabric_reset();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_framing
+    @(test_start);
+    if (test_name == "framing") begin
+      test_framing();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_backpressure
+    @(test_start);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_config
+    @(test_start);
+    if (test_name == "config") begin
+      test_config();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_both_resets
+    @(test_start);
+    if (test_name == "both_resets") begin
+      test_both_resets();
+      test_done = 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Main sequence
   // ==========================================================================
@@ -2195,7 +2698,8 @@ module pwc_tb;
       "counts":                           cases = '{"counts"};
       "extremes":                         cases = '{"extremes"};
       "config":                           cases = '{"config"};
-      "core_reset", "fabric_reset":       cases = '{"resets", "config"};
+      "core_reset":                       cases = '{"resets", "config"};
+      "fabric_reset":                     cases = '{"resets", "config", "workload"};
       "framing":                          cases = '{"framing", "workload"};
       "both_resets":                      cases = '{"resets", "workload"};
       default: fail($sformatf("unknown test %s", test_name));
@@ -2203,20 +2707,8 @@ module pwc_tb;
     foreach (cases[i]) load_case(cases[i]);
 
     power_up();
-    case (test_name)
-      "workload":     test_workload();
-      "stalls":       test_stalls();
-      "counts":       test_counts();
-      "extremes":     test_extremes();
-      "regs":         test_regs();
-      "core_reset":   test_core_reset();
-      "fabric_reset": test_fabric_reset();
-      "framing":      test_framing();
-      "backpressure": test_backpressure();
-      "config":       test_config();
-      "both_resets":  test_both_resets();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    -> test_start;
+    wait (test_done);
 
     wait_core(20);
     $display("%s: %0d weight sets checked, %0d dropped by resets, %0d intake beats, %0d clk cycles",
