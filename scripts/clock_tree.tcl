@@ -108,7 +108,10 @@ set clock_port [$block findBTerm clk]
 if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} {
   stop tree/$corner "no clk port or net in $::env(CLOCK_DB)"
 }
+
+# Each net and sink carries its depth as {buffers_and_inverters clock_gates}.
 set clock_nets [list [$clock_port getNet]]
+set depths [dict create [$clock_port getNet] {0 0}]
 set tree_cells 0
 set gates 0
 set widest 0
@@ -116,6 +119,7 @@ set tree_vt {}
 set tree_sinks {}
 for {set index 0} {$index < [llength $clock_nets]} {incr index} {
   set net [lindex $clock_nets $index]
+  lassign [dict get $depths $net] levels gate_levels
   set loads 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -126,17 +130,20 @@ for {set index 0} {$index < [llength $clock_nets]} {incr index} {
       incr tree_cells
       regexp {_ASAP7_75t_(\w+)$} $master -> flavour
       dict incr tree_vt $flavour
+      set depth [list [expr {$levels + 1}] $gate_levels]
     } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
       incr gates
+      set depth [list $levels [expr {$gate_levels + 1}]]
     } else {
       if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
-        dict set tree_sinks $iterm 1
+        dict set tree_sinks $iterm [list $levels $gate_levels]
       }
       continue
     }
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
         lappend clock_nets [$output getNet]
+        dict set depths [$output getNet] $depth
       }
     }
   }
@@ -256,6 +263,24 @@ result [expr {$flop_count > 0 && [llength $macro_pins] == $macro_clocks && $lost
   "$flop_count register clock pins and [llength $macro_pins] of $macro_clocks macro clock pins on the tree,\
   $lost not known to the timer"
 
+# Buffer levels
+proc level_range {pins position} {
+  global tree_sinks
+  set values [lsort -integer [lmap pin $pins {lindex [dict get $tree_sinks [sta::sta_to_db_pin $pin]] $position}]]
+  if {![llength $values]} {
+    return none
+  }
+  return [expr {[lindex $values 0] == [lindex $values end] ? [lindex $values 0] : "[lindex $values 0] to [lindex $values end]"}]
+}
+set register_pins {}
+foreach pin $sinks {
+  if {$pin ni $macro_pins} {
+    lappend register_pins $pin
+  }
+}
+puts "NOTE  levels/$corner: [level_range $register_pins 0] buffers and inverters from clk to the register\
+  clock pins, [level_range $macro_pins 0] to the macro clock pins, [level_range $sinks 1] clock gates on the way"
+
 # Arrivals count from the clock edge, so they include the SDC's driving cell
 # on clk. It drives the wire to the root buffer, which belongs to the tree.
 set root_pins [get_pins -of_objects [get_nets [[$clock_port getNet] getName]] -filter "direction == input"]
@@ -317,7 +342,9 @@ puts [format "NOTE  registers/%s: %.1f to %.1f ps, skew %.1f without the macros"
 foreach pin $macro_pins {
   set name [get_full_name $pin]
   set arrival [get_property $pin arrival_max_rise]
-  puts [format "NOTE  macro/%s: %.1f ps, %+.1f from the mean" $name $arrival [expr {$arrival - $mean}]]
+  lassign [dict get $tree_sinks [sta::sta_to_db_pin $pin]] levels gate_levels
+  puts [format "NOTE  macro/%s: %.1f ps, %+.1f from the mean, %d buffer levels, %d clock gates" $name $arrival \
+    [expr {$arrival - $mean}] $levels $gate_levels]
 }
 
 # ----------------------------------------------------------------------------
