@@ -280,7 +280,8 @@ All fixes are part of Emersonite-PWC Specification and Emersonite-PWC
 Interface. The testbench passes all twelve runs under the sign-off command,
 with 99.52% of lines and 99.02% of branches covered, and the mutant runs catch
 27 of 30 mutants and 19 of 20 control mutants (r09). The state of each
-covering check is given below.
+covering check is given below. Release 1.0 (r10) repeated every one of these
+results on the same layout.
 
 ========  =====================================  ========================================
 Finding   Check                                  Status

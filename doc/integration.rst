@@ -17,14 +17,14 @@ instances, and each serves two 100 MHz carriers. The instances share no
 logic. Each has its own clock and reset pins, AHB-Lite select and interrupt.
 The block is signed off: one ``make signoff`` from a clean checkout rebuilt
 it from synthesis to these views and passed the whole sign-off and the
-project's own checks (r09). What the sign-off could not judge is listed in
+project's own checks (r10, release 1.0). What the sign-off could not judge is listed in
 the README.
 
 2 Views
 =======
 
 ``make views`` builds the views below into ``build/pwc/views/`` from the
-final database of the flow (run r09).
+final database of the flow (run r10).
 
 =================  =============================  =============================
 View               Content                        Made by
@@ -75,7 +75,7 @@ input delay at the rising clock edge. The clock-to-output is the arrival at
 the port, and the model is read at the total load on the block's output
 driver, which is the 5 fF port load of the constraints and the wire (5.30 fF
 at ``m_axis_tvalid``, 5.40 fF at ``hrdata[0]``). An arc fails if model and
-block differ by more than 2 ps. The result on the r09 build is given below in
+block differ by more than 2 ps. The result on the r10 build is given below in
 ps, for a rising and a falling edge at the port.
 
 =============================  ====  ========  ========  ========  ========
@@ -103,16 +103,16 @@ clock-to-output tables, and ``pwc.lef`` has the die size of the database
 (157.086 x 104.760 um) and all 265 of its ports. No port arc of either model
 passes through an SRAM. The outputs are driven from flops, and the one input
 path into an SRAM, from ``m_axis_tready`` to the read enable of the FIFO
-SRAM, is not the worst of its port at either corner (r09, from a separate
-timing run on the r09 database).
+SRAM, is not the worst of its port at either corner (from a separate timing
+run on the database of r09, whose layout r10 repeats byte for byte).
 
 2.2 Vt mix and clock tree
 -------------------------
 
 The Vt mix and the clock tree of the routed block are summarized below (run
-r09, ``make check-vt`` and ``make check-clock``). The clock figures are from
-the extracted layout without derates. The buffer levels were counted by the
-same clock check in a separate run on the r09 database and SPEF.
+r10, ``make check-vt`` and ``make check-clock``). The clock figures are from
+the extracted layout without derates. The clock check also counts the buffer
+levels.
 
 ==========================  =================================================
 Figure                      Value
@@ -137,7 +137,7 @@ Port registers at SS        intake +5.1 to +13.2 ps, weights -17.6 to -5.5 ps
 ==========================  =================================================
 
 The SRAM clock pins are on the register tree, with the arrivals below (run
-r09). They are estimates, because the load of each SRAM clock pin comes from
+r10). They are estimates, because the load of each SRAM clock pin comes from
 the macro's typical view.
 
 ==============================  ======  ================  ================
@@ -156,7 +156,7 @@ Pin                             Levels  Arrival at SS     Arrival at FF
 Timing at the SRAM pins rests on their typical views, which the sign-off
 derates by 10%. Figures that depend on it are estimates, among them the SRAM
 read data paths and the block's worst hold slack, +4.00 ps at FF, which ends
-at the write data of the FIFO SRAM (r09, sign-off).
+at the write data of the FIFO SRAM (r10, sign-off).
 
 3 Pins
 ======
@@ -194,7 +194,7 @@ Pin            Requirement
 ``clk``        1.06 GHz (943 ps) from the clock spine at the southwest corner,
                100 MHz in scan shift. The block's own tree adds 288 to
                322 ps of insertion delay at SS and 183 to 216 ps at FF
-               to its registers (r09), which its Liberty models
+               to its registers (r10), which its Liberty models
                include.
 ``hclk``       400 MHz from the AHB-Lite fabric. It needs no phase relation to
                ``clk``.
@@ -225,7 +225,7 @@ block's power includes a budget of 1.8 mW for each of its two 256x64 SRAM
 macros and 1.4 mW for each of its three 128x64 macros on top of their typical
 Liberty power. On the sign-off workload the block draws an estimated 51.1 mW
 at TT, of which 31.3 mW is in the SRAMs, and its estimated worst static drop
-is 2.11% on VDD and 1.79% on VSS at the FIFO SRAM (r09). Both are estimates,
+is 2.11% on VDD and 1.79% on VSS at the FIFO SRAM (r10). Both are estimates,
 because the SRAM power comes from the typical views and the budget. The M9 supply pins are nine VDD/VSS
 strap pairs, VDD to the west of each pair, one pair over each SRAM column and
 no two pairs more than 21.6 um apart (Emersonite-PWC Specification,
@@ -240,7 +240,7 @@ from ``clk`` and bypasses the core reset synchronizer. ``scan_en`` is 0 in
 functional operation and enables shifting in test. The block has eight scan
 chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, balanced within 10%, which
 shift at 100 MHz on ``clk``. In the final netlist the chains hold 610 to 611
-flops each (r09). Every scan flop inverts the data shifted through it, so a
+flops each (r10). Every scan flop inverts the data shifted through it, so a
 chain of odd length delivers its pattern inverted, and the chip's test
 program must allow for each chain's parity. Chains 3 and 7 hold 611 flops and
 deliver their pattern inverted, and the other six hold 610 and deliver it

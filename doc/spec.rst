@@ -33,7 +33,8 @@ no chip-level logic.
 The RTL, the bit-exact reference model and the self-checking testbench are
 in place, and the RTL is frozen. The block has been routed and has had the
 whole sign-off, which passed in one ``make signoff`` from a clean checkout
-(r09). Each measured figure in this document names its run (r01 to r09,
+(r09), and again for release 1.0 (r10), whose layout is byte for byte that of
+r09. Each measured figure in this document names its run (r01 to r10,
 recorded in ``runs/``). Figures marked planned have
 not been measured yet, and figures that rest on the typical-only SRAM models
 are estimates. Ports, registers and their timing are specified in

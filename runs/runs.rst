@@ -33,4 +33,8 @@ r08    2fa125a   make signoff on a   -0.49     -0.49     +3.47   0          0   
                  fresh clone: FAIL
 r09    279238d   make signoff on a   +2.48     0         +4.00   0          0      8,892        r09_closure_second.rst
                  fresh clone: PASS
+r10    df29e8b   release 1.0: make   +2.48     0         +4.00   0          0      8,892        r10_release.rst
+                 signoff on a fresh
+                 clone and signoff
+                 --release: PASS
 =====  ========  ==================  ========  ========  ======  =========  =====  ===========  ============================

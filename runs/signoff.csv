@@ -9,7 +9,7 @@ pwc,exceptions,9
 pwc,hold_slack_ns,0.004002
 pwc,max_delays_ns,3.443
 pwc,period_ns,0.943
-pwc,power_mw,51.1268
+pwc,power_mw,51.1269
 pwc,setup_slack_ns,0.002476
 pwc,synth_cells,45085
 pwc,timed_endpoints,25446

@@ -10,18 +10,85 @@ core runs at 1.06 GHz, the AHB-Lite control port at 400 MHz. The method
 follows "ASIP Design for Multiuser MIMO Broadcast Precoding", Sections II,
 III.B, III.C and IV.A.
 
-The block is signed off: one `make signoff` on a fresh clone of commit
-`279238d`, with `build/` empty, rebuilt everything from synthesis to the
-hand-off views and ended in SIGNOFF PASS (27 checks), with every own check
-passing on the same build (run r09). What the sign-off could not judge is
-listed under Status.
+## Release 1.0
 
-![Routed layout](runs/layout_r09.png)
+Release 1.0 is commit `df29e8b` (tag `v1.0`). One `make signoff
+SIGNOFF_ARGS=--record` on a fresh clone of that commit, with `build/` empty,
+rebuilt the block from synthesis to GDS and every hand-off view, and ended in
+SIGNOFF PASS (29 checks) with every own check passing (run r10,
+`runs/r10_release.rst`). `signoff run signoff/pwc.toml --release` on the same
+build then passed the release bars with SIGNOFF PASS (30 checks, the record
+included), its figures within the record (`runs/r10_release.txt`). Later
+commits change only `runs/`, this file and the run names and status
+sentences of the documents.
 
-The picture shows the routed GDS of run r09 (M3 to M7): the intake SRAMs on
+![Routed layout of release 1.0](runs/layout_r10.png)
+
+The picture shows the routed GDS of run r10 (M3 to M7): the intake SRAMs on
 the west edge, the working SRAMs west of the lanes, the FIFO SRAM on the east
-edge. `runs/layout_grid_r09.png` shows the power mesh of the same GDS on M8
+edge. `runs/layout_grid_r10.png` shows the power mesh of the same GDS on M8
 and M9: nine VDD/VSS strap pairs on M9, one over each SRAM column.
+
+## Targets and results
+
+The table gives each target of the requirements against the release run's
+figure. Every figure comes from run r10 at commit `df29e8b` (`make signoff`
+on a fresh clone, then `signoff run --release` on its build), on the routed
+layout with parasitics extracted by the sign-off command, unless the table
+says otherwise. Figures at the SRAM pins, the SRAM power and the drop rest on
+the SRAMs' typical-only views and are estimates.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Core clock setup at SS (0.63 V, 100 C, 5% OCV, 30 ps) | 943 ps, slack >= 0 | +2.48 ps, both modes | signoff slack |
+| Hold at FF, SS and TT (8 ps) | slack >= 0 | +4.00 ps at FF (estimate: ends at the FIFO SRAM's data input) | signoff slack |
+| Fabric clock (60 ps) | 2.5 ns, slack >= 0 | met | signoff slack |
+| Port budgets: intake 425 ps, weights 380 ps, AHB-Lite 1.25 ns | met | met, with port registers within 16.8 ps of the mean clock arrival | signoff slack, sdc, clocks |
+| Clock insertion and skew at SS | 350 ps, 80 ps | 321.5 ps, 33.8 ps | `make check-clock` |
+| Clock insertion and skew at FF | 350 ps, 80 ps | 215.7 ps, 33.8 ps | `make check-clock` |
+| Clock-pin slew at TT | 60 ps | 37.9 ps | signoff clocks |
+| Vt mix by cell count | RVT >= 35%, SLVT <= 25% | 96.8% RVT, 3.2% LVT, 0% SLVT | `make check-vt` |
+| Outline | 3:2, 54% starting utilization | 157.086 x 104.760 um (1.4995), 53.99% | `make check-util`, signoff goals |
+| Signal layers | M1 to M7 | M2 to M7, no overflow, no router markers | signoff routing |
+| Static IR drop per rail | 3% | 2.11% VDD, 1.79% VSS (estimate) | signoff ir |
+| Fixed loop | 20 cycles | 18 cycles | `make check-loop` |
+| Throughput | 512 cycles per PRG | 313 | signoff bench |
+| Size | about 48,000 cells | 45,090 synthesized, 47,645 placed | signoff size |
+| Scan | eight chains, full scan, balanced within 10% | 8 chains of 610 to 611 flops, each shifted | `make check-scan` |
+| DRC and LVS | no class beyond a stock block's | none | signoff drc, lvs |
+| Coverage | 90% of lines and branches | 99.5%, 99.0% | signoff coverage |
+| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 19 of 20 | signoff mutants |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | all built; models within 0.34 ps of the block at three ports, both corners | `make views`, `make check-views` |
+| Power at TT on the workload | reported | 51.1 mW (estimate, SRAMs from their typical views) | signoff power |
+
+## Not judged and open
+
+The release run passed every check that applies. What it could not judge,
+and what stays open, is listed here.
+
+- DRC: the sign-off's deck ran on 36 of the die's 176 windows, which the
+  command draws, so 140 windows were not checked in this run.
+- Antenna and LVS: the kit has no antenna rules and no LVS deck, so
+  `antenna` was not applicable and LVS traced metal and vias to the cells'
+  pins only, with the SRAMs as black boxes.
+- SRAM views: the five SRAM macros have typical views only. Paths at their
+  pins carry the command's 10% derate instead of corner data, and their
+  power and the drop are estimates. The worst hold path (+4.00 ps) ends at
+  the FIFO SRAM's data input.
+- RTL match: 178 of 15,621 compare points rest on 20,000 random cycles, not
+  on a proof (`u_select.entry_norm[0][0]` and 177 more). `[[retimed]]`
+  lists `u_select.entry_valid`, which synthesis ties to 1.
+- Mutants: the sign-off still lists four survivors, because its mutant runs
+  use only the sign-off bench, which sees the ports. Three leave a clock gate
+  open and are caught by `make check-gates`, which watches the gated clocks
+  (shown by the sign-off's faults check). The fourth adds the same constant
+  to every candidate norm and is argued equivalent in Emersonite-PWC
+  Verification Plan, Section 4.
+- Own benches: `check-gates` and `check-assert` run on the RTL only, not on
+  the netlists.
+- Timing models: the Liberty models carry no derate and no clock
+  uncertainty, and chip integration must apply its own (Emersonite-PWC
+  Integration, Section 2).
 
 ## RTL freeze
 
@@ -40,69 +107,6 @@ is fixed in the flow settings and held by the specification's limits
 | Core at 54% utilization | 154.926 x 102.600 um, 15,895 um2 (53.99%) |
 | Die (3:2, core 1.08 um in from each edge) | 157.086 x 104.760 um, 16,456 um2 |
 
-## Targets and results
-
-The table gives each target of the requirements against the figure of the
-last run that measured it. Every figure comes from run r09 at commit
-`279238d` (`make signoff` on a fresh clone), on the routed layout with
-parasitics extracted by the sign-off command, unless the table says
-otherwise.
-
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Core clock setup at SS (0.63 V, 100 C, 5% OCV, 30 ps) | 943 ps, slack >= 0 | +2.48 ps, both modes | signoff slack |
-| Hold at FF, SS and TT (8 ps) | slack >= 0 | +4.00 ps at FF | signoff slack |
-| Fabric clock (60 ps) | 2.5 ns, slack >= 0 | met | signoff slack |
-| Port budgets: intake 425 ps, weights 380 ps, AHB-Lite 1.25 ns | met | met, with port registers within 16.8 ps of the mean clock arrival | signoff slack, sdc, clocks |
-| Clock insertion and skew at SS | 350 ps, 80 ps | 321.5 ps, 33.8 ps | `make check-clock` |
-| Clock insertion and skew at FF | 350 ps, 80 ps | 215.7 ps, 33.8 ps | `make check-clock` |
-| Clock-pin slew at TT | 60 ps | 37.9 ps | signoff clocks |
-| Vt mix by cell count | RVT >= 35%, SLVT <= 25% | 96.8% RVT, 3.2% LVT, 0% SLVT | `make check-vt` |
-| Outline | 3:2, 54% starting utilization | 157.086 x 104.760 um (1.4995), 53.99% | `make check-util`, signoff goals |
-| Signal layers | M1 to M7 | M2 to M7, no overflow, no router markers | signoff routing |
-| Static IR drop per rail | 3% | 2.11% VDD, 1.79% VSS | signoff ir |
-| Fixed loop | 20 cycles | 18 cycles | `make check-loop` |
-| Throughput | 512 cycles per PRG | 313 | signoff bench |
-| Size | about 48,000 cells | 45,090 synthesized, 47,645 placed | signoff size |
-| Scan | eight chains, full scan, balanced within 10% | 8 chains of 610 to 611 flops, each shifted | `make check-scan` |
-| DRC and LVS | no class beyond a stock block's | none | signoff drc, lvs |
-| Coverage | 90% of lines and branches | 99.5%, 99.0% | signoff coverage |
-
-## Status
-
-Closed: the specification, interface and review table (`doc/`), the
-bit-exact reference model (`model/`), the full RTL at two lanes (`rtl/`,
-frozen), the self-checking testbench with twelve runs (`tb/`), the
-constraints by mode, and the flow from synthesis to GDS and the hand-off
-views. One `make signoff SIGNOFF_ARGS=--record` on a fresh clone of
-`279238d` ended in SIGNOFF PASS with all 27 checks that apply passing, and
-the own checks (`make checks`: utilization and outline, Vt mix, clock tree at
-SS and FF, scan shift, four-state, loop latency, picture) and the path
-reports passed in the same invocation (run r09, `runs/r09_closure_second.rst`,
-`runs/r09_excerpt.txt`, `runs/r09_paths.txt`). `runs/signoff.csv` comes from
-that run. The invocation before it, at `2fa125a`, failed setup by 0.49 ps on
-a port path and is kept as run r08. `signoff run --only lock` passes on this
-checkout with the outline goals, and `signoff run --release` on the build of
-r09 in this checkout ended in SIGNOFF PASS (29 checks, lock and record
-included; `runs/r09_release.txt`). `signoff/pending` is not needed and does
-not exist.
-
-Not judged or not done:
-
-- The closure clone lay outside the project's parent folder, so its
-  sign-off had no lock to compare (`lock` not applicable there); the lock
-  check was run on its own and passed.
-- The sign-off's DRC ran on 36 of the die's 176 windows, which the command
-  draws. The kit has no antenna rules and no LVS deck, so antenna was not
-  applicable and LVS traced metal and vias to the cells' pins only.
-- The SRAM macros have typical views only, so paths at their pins carry the
-  command's 10% derate instead of corner data, and their power is the
-  specification's figure. The worst hold path (+4.00 ps) ends at the FIFO
-  SRAM's data input.
-- The RTL match rests on random cycles for 178 of 15,621 compare points
-  (`u_select.entry_valid`, listed under `[[retimed]]`).
-- Four mutant survivors change no port and have no test (r03, r09).
-
 ## Use
 
 The test command, which CI runs, is:
@@ -110,9 +114,10 @@ The test command, which CI runs, is:
     make test
 
 It runs the model's self-test, `signoff run signoff/pwc.toml --only
-lock,design,bench,mutants,coverage`, the flow through scan stitching with its
-floorplan and constraint checks, and `signoff run --early` on the stitched
-database. Coverage is part of it.
+lock,design,bench,mutants,coverage,faults`, the clock-gate bench
+(`make check-gates`), the sign-off bench's runs with the own assertions
+(`make check-assert`), the flow through scan stitching with its floorplan and
+constraint checks, and `signoff run --early` on the stitched database.
 
 `make finish` takes the flow to the GDS, the netlist, the SPEF of each corner
 and the SDC of each mode in `build/pwc/`. `make views` copies and writes the
@@ -140,11 +145,12 @@ installed (`/opt/orfs/flow/platforms/asap7`).
 | `rtl/` | RTL, one module per file |
 | `models/` | simulation models of the SRAM macros and of the kit cells that the RTL instantiates |
 | `model/` | reference model, its self-test and the generator of `tests/cases/` |
-| `tb/` | top-level testbench |
+| `tb/` | top-level testbench, clock-gate bench and own assertions |
 | `tests/cases/` | generated bench vectors |
+| `tests/faults/` | deliberate-bug patches that the sign-off's faults check plants |
 | `constraints/` | SDC by mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the flow settings |
 | `scripts/` | own checks |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification, interface, review table, integration notes |
+| `signoff/` | sign-off configuration and the locked limits |
+| `doc/` | specification, interface, verification plan, review table, integration notes |
 | `runs/` | run table, run records, sign-off figures, layout picture |
