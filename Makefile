@@ -201,7 +201,7 @@ signoff-ci:
 signoff-early: $(OUT)/6_stitch.odb
 	$(SIGNOFF) --early $(OUT)/6_stitch.odb
 
-test: model-test signoff-ci check-gates check-assert ci-flow signoff-early
+test: model-test signoff-ci check-gates check-power-gates check-assert ci-flow signoff-early
 
 # Full rebuild to GDS and the hand-off views, the whole sign-off run, the
 # own checks and the worst-path reports. The checks and reports run even
@@ -219,7 +219,7 @@ clean-flow:
 # Own checks
 # ----------------------------------------------------------------------------
 
-.PHONY: picture picture-grid check-clock check-scan check-x check-loop check-gates check-assert check-views check-util check-vt checks
+.PHONY: picture picture-grid check-clock check-scan check-x check-loop check-gates check-power-gates check-assert check-views check-util check-vt checks
 
 CHECKS         := build/checks
 PYTHON         ?= python3
@@ -296,6 +296,35 @@ check-gates:
 	if [ $$status -ne 0 ] || [ "$$last" != "GATES PASS" ]; then \
 	  echo "FAIL  gates: exit code $$status, last line '$$last' in $(GATES_DIR)/gates.log"; exit 1; fi; \
 	echo "GATES PASS"
+
+# SRAM, unit and register gates, from a second bench on the gated clocks
+POWER_GATES_RTL     ?= rtl
+POWER_GATES_DIR     ?= $(CHECKS)/power_gates
+POWER_GATES_BENCH   := tb/pwc_power_gates_tb.sv
+POWER_GATES_MODELS  := models/fakeram_256x64.v models/fakeregfile_128x64.v models/ICGx1_ASAP7_75t_L.v \
+                       models/AO22x2_ASAP7_75t_L.v models/INVx1_ASAP7_75t_L.v
+POWER_GATES_TIMEOUT := 120
+
+POWER_GATES_FILES    = $(patsubst rtl/%,$(POWER_GATES_RTL)/%,$(shell $(PYTHON) -c \
+                         'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null))
+
+check-power-gates:
+	@test -n "$(POWER_GATES_FILES)" || { echo "FAIL  power_gates: no RTL list read from design.json"; exit 1; }
+	@for file in $(POWER_GATES_BENCH) $(POWER_GATES_MODELS) $(POWER_GATES_FILES); do \
+	  test -r $$file || { echo "FAIL  power_gates: $$file cannot be read"; exit 1; }; done
+	@rm -rf $(POWER_GATES_DIR)/obj
+	@mkdir -p $(POWER_GATES_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  --build-jobs 4 --Mdir $(POWER_GATES_DIR)/obj -o power_gates --top-module pwc_power_gates_tb \
+	  $(POWER_GATES_MODELS) $(POWER_GATES_FILES) $(POWER_GATES_BENCH) > $(POWER_GATES_DIR)/build.log 2>&1 \
+	  || { tail -n 20 $(POWER_GATES_DIR)/build.log; echo "FAIL  power_gates: bench did not build"; exit 1; }
+	@status=0; timeout $(POWER_GATES_TIMEOUT) $(POWER_GATES_DIR)/obj/power_gates > $(POWER_GATES_DIR)/power_gates.log 2>&1 \
+	  || status=$$?; \
+	grep -E '^(PASS|FAIL)  ' $(POWER_GATES_DIR)/power_gates.log; \
+	last=$$(grep -v '^- ' $(POWER_GATES_DIR)/power_gates.log | tail -n 1); \
+	if [ $$status -ne 0 ] || [ "$$last" != "POWER GATES PASS" ]; then \
+	  echo "FAIL  power_gates: exit code $$status, last line '$$last' in $(POWER_GATES_DIR)/power_gates.log"; exit 1; fi; \
+	echo "POWER GATES PASS"
 
 # Hand-off views against the block's own timing. The views, the database
 # and the report folder can each be pointed elsewhere.
@@ -397,7 +426,7 @@ paths:
 # The clock check needs a tree, so it is left out until 8_cts.odb exists.
 checks:
 	@status=0; summary=""; \
-	targets="check-util check-vt check-x check-loop check-gates check-assert check-scan check-views picture"; \
+	targets="check-util check-vt check-x check-loop check-gates check-power-gates check-assert check-scan check-views picture"; \
 	if [ -n "$(CLOCK_DB)" ]; then targets="$$targets check-clock"; \
 	else summary="NOTE  check-clock: no database after clock tree synthesis yet"$$'\n'; fi; \
 	for target in $$targets; do \

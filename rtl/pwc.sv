@@ -56,9 +56,11 @@ module pwc #(
   logic        engine_clk;
   logic        select_clk;
   logic        outfifo_clk;
+  logic        intake_clk;
   logic        engine_clock_en;
   logic        select_clock_en;
   logic        outfifo_clock_en;
+  logic        intake_clock_en;
 
   // Configuration and events
   logic        cfg_missing;
@@ -76,6 +78,7 @@ module pwc #(
   logic        prg_done_event;
   logic        frame_error;
   logic        frame_error_event;
+  logic        intake_busy;
 
   // Intake, norm and selection
   logic [1:0]  intake_write_en;
@@ -113,6 +116,7 @@ module pwc #(
 
   // Working SRAMs
   logic [1:0]  work_ren;
+  logic [1:0]  work_read_clock_en;
   logic [6:0]  work_raddr0;
   logic [6:0]  work_raddr1;
   logic [63:0] work_rdata0;
@@ -134,6 +138,7 @@ module pwc #(
   logic [6:0]  wfifo_waddr;
   logic [63:0] wfifo_wdata;
   logic        wfifo_ren;
+  logic        wfifo_read_clock_en;
   logic [6:0]  wfifo_raddr;
   logic [63:0] wfifo_rdata;
   logic        outfifo_busy;
@@ -176,6 +181,7 @@ module pwc #(
   assign engine_clock_en  = seq_busy | (|bank_full) | (|bank_release) | fifo_commit | core_rst;
   assign select_clock_en  = (|intake_write_en) | norm_busy | select_busy | core_rst;
   assign outfifo_clock_en = outfifo_busy | fifo_commit | core_rst;
+  assign intake_clock_en  = intake_busy | core_rst;
 
   pwc_icg u_engine_icg (
     .clk     (clk),
@@ -196,6 +202,13 @@ module pwc #(
     .en      (outfifo_clock_en),
     .scan_en (scan_en),
     .gclk    (outfifo_clk)
+  );
+
+  pwc_icg u_intake_icg (
+    .clk     (clk),
+    .en      (intake_clock_en),
+    .scan_en (scan_en),
+    .gclk    (intake_clk)
   );
 
   // ==========================================================================
@@ -254,8 +267,10 @@ module pwc #(
   // ==========================================================================
 
   pwc_intake u_intake (
-    .clk           (clk),
+    .clk           (intake_clk),
     .rst           (core_rst),
+    .free_clk      (clk),
+    .scan_en       (scan_en),
     .cfg_missing   (cfg_missing),
     .cfg_count     (cfg_count),
     .cfg_alpha     (cfg_alpha),
@@ -276,7 +291,8 @@ module pwc #(
     .bank1_alpha   (bank1_alpha),
     .bank0_recip   (bank0_recip),
     .bank1_recip   (bank1_recip),
-    .frame_error   (frame_error)
+    .frame_error   (frame_error),
+    .busy          (intake_busy)
   );
 
   pwc_norm u_norm (
@@ -320,21 +336,25 @@ module pwc #(
   assign intake_addr1 = intake_write_en[1] ? intake_write_addr : intake_raddr;
 
   pwc_sram_sp256x64 u_intake_ram0 (
-    .clk   (clk),
-    .ce    (intake_ce[0]),
-    .we    (intake_write_en[0]),
-    .addr  (intake_addr0),
-    .wdata (intake_write_data),
-    .rdata (intake_rdata0)
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .clock_en (intake_ce[0]),
+    .ce       (intake_ce[0]),
+    .we       (intake_write_en[0]),
+    .addr     (intake_addr0),
+    .wdata    (intake_write_data),
+    .rdata    (intake_rdata0)
   );
 
   pwc_sram_sp256x64 u_intake_ram1 (
-    .clk   (clk),
-    .ce    (intake_ce[1]),
-    .we    (intake_write_en[1]),
-    .addr  (intake_addr1),
-    .wdata (intake_write_data),
-    .rdata (intake_rdata1)
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .clock_en (intake_ce[1]),
+    .ce       (intake_ce[1]),
+    .we       (intake_write_en[1]),
+    .addr     (intake_addr1),
+    .wdata    (intake_write_data),
+    .rdata    (intake_rdata1)
   );
 
   // ==========================================================================
@@ -387,6 +407,7 @@ module pwc #(
     .intake_rdata0      (intake_rdata0),
     .intake_rdata1      (intake_rdata1),
     .work_ren           (work_ren),
+    .work_read_clock_en (work_read_clock_en),
     .work_raddr0        (work_raddr0),
     .work_raddr1        (work_raddr1),
     .work_wen           (work_wen),
@@ -431,6 +452,8 @@ module pwc #(
     ) u_lane (
       .clk           (engine_clk),
       .rst           (core_rst),
+      .free_clk      (clk),
+      .scan_en       (scan_en),
       .op            (lane_op[3*lane +: 3]),
       .first         (lane_first[lane]),
       .hold          (lane_hold[lane]),
@@ -464,6 +487,8 @@ module pwc #(
     .LANES (LANES)
   ) u_pivot (
     .clk            (engine_clk),
+    .free_clk       (clk),
+    .scan_en        (scan_en),
     .lane_acc       (lane_acc),
     .norm           (isqrt_norm),
     .coeff_load     (coeff_load),
@@ -485,23 +510,29 @@ module pwc #(
   // --------------------------------------------------------------------------
 
   pwc_sram_1r1w128x64 u_work_ram0 (
-    .clk   (clk),
-    .ren   (work_ren[0]),
-    .raddr (work_raddr0),
-    .rdata (work_rdata0),
-    .wen   (work_wen[0]),
-    .waddr (work_waddr0),
-    .wdata (work_wdata0)
+    .clk            (clk),
+    .scan_en        (scan_en),
+    .read_clock_en  (work_read_clock_en[0]),
+    .write_clock_en (work_wen[0]),
+    .ren            (work_ren[0]),
+    .raddr          (work_raddr0),
+    .rdata          (work_rdata0),
+    .wen            (work_wen[0]),
+    .waddr          (work_waddr0),
+    .wdata          (work_wdata0)
   );
 
   pwc_sram_1r1w128x64 u_work_ram1 (
-    .clk   (clk),
-    .ren   (work_ren[1]),
-    .raddr (work_raddr1),
-    .rdata (work_rdata1),
-    .wen   (work_wen[1]),
-    .waddr (work_waddr1),
-    .wdata (work_wdata1)
+    .clk            (clk),
+    .scan_en        (scan_en),
+    .read_clock_en  (work_read_clock_en[1]),
+    .write_clock_en (work_wen[1]),
+    .ren            (work_ren[1]),
+    .raddr          (work_raddr1),
+    .rdata          (work_rdata1),
+    .wen            (work_wen[1]),
+    .waddr          (work_waddr1),
+    .wdata          (work_wdata1)
   );
 
   // ==========================================================================
@@ -509,37 +540,43 @@ module pwc #(
   // ==========================================================================
 
   pwc_outfifo u_outfifo (
-    .clk              (outfifo_clk),
-    .rst              (core_rst),
-    .fifo_slot_free   (fifo_slot_free),
-    .fifo_wen         (fifo_wen),
-    .fifo_wbeat       (fifo_wbeat),
-    .fifo_wdata       (fifo_wdata),
-    .fifo_commit      (fifo_commit),
-    .fifo_commit_user (fifo_commit_user),
-    .ram_wen          (wfifo_wen),
-    .ram_waddr        (wfifo_waddr),
-    .ram_wdata        (wfifo_wdata),
-    .ram_ren          (wfifo_ren),
-    .ram_raddr        (wfifo_raddr),
-    .ram_rdata        (wfifo_rdata),
-    .m_axis_tdata     (m_axis_tdata),
-    .m_axis_tvalid    (m_axis_tvalid),
-    .m_axis_tready    (m_axis_tready),
-    .m_axis_tlast     (m_axis_tlast),
-    .m_axis_tuser     (m_axis_tuser),
-    .prg_done         (prg_done),
-    .busy             (outfifo_busy)
+    .clk               (outfifo_clk),
+    .rst               (core_rst),
+    .free_clk          (clk),
+    .scan_en           (scan_en),
+    .fifo_slot_free    (fifo_slot_free),
+    .fifo_wen          (fifo_wen),
+    .fifo_wbeat        (fifo_wbeat),
+    .fifo_wdata        (fifo_wdata),
+    .fifo_commit       (fifo_commit),
+    .fifo_commit_user  (fifo_commit_user),
+    .ram_wen           (wfifo_wen),
+    .ram_waddr         (wfifo_waddr),
+    .ram_wdata         (wfifo_wdata),
+    .ram_ren           (wfifo_ren),
+    .ram_read_clock_en (wfifo_read_clock_en),
+    .ram_raddr         (wfifo_raddr),
+    .ram_rdata         (wfifo_rdata),
+    .m_axis_tdata      (m_axis_tdata),
+    .m_axis_tvalid     (m_axis_tvalid),
+    .m_axis_tready     (m_axis_tready),
+    .m_axis_tlast      (m_axis_tlast),
+    .m_axis_tuser      (m_axis_tuser),
+    .prg_done          (prg_done),
+    .busy              (outfifo_busy)
   );
 
   pwc_sram_1r1w128x64 u_wfifo_ram (
-    .clk   (clk),
-    .ren   (wfifo_ren),
-    .raddr (wfifo_raddr),
-    .rdata (wfifo_rdata),
-    .wen   (wfifo_wen),
-    .waddr (wfifo_waddr),
-    .wdata (wfifo_wdata)
+    .clk            (clk),
+    .scan_en        (scan_en),
+    .read_clock_en  (wfifo_read_clock_en),
+    .write_clock_en (fifo_wen),
+    .ren            (wfifo_ren),
+    .raddr          (wfifo_raddr),
+    .rdata          (wfifo_rdata),
+    .wen            (wfifo_wen),
+    .waddr          (wfifo_waddr),
+    .wdata          (wfifo_wdata)
   );
 
   // --------------------------------------------------------------------------

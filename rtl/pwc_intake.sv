@@ -6,6 +6,10 @@ module pwc_intake (
   input  logic        clk,
   input  logic        rst,
 
+  // Free-running core clock and scan enable, for the beat data gate
+  input  logic        free_clk,
+  input  logic        scan_en,
+
   // Core configuration
   input  logic        cfg_missing,
   input  logic [5:0]  cfg_count,
@@ -36,7 +40,10 @@ module pwc_intake (
   output logic [15:0] bank0_recip,
   output logic [15:0] bank1_recip,
 
-  output logic        frame_error
+  output logic        frame_error,
+
+  // Enable of the unit's clock gate
+  output logic        busy
 );
 
   logic       fill_bank;
@@ -52,6 +59,7 @@ module pwc_intake (
   logic       good_close;
   logic       bad_close;
   logic [1:0] bank_filled;
+  logic       beat_clk;
 
   // --------------------------------------------------------------------------
   // Handshake and framing
@@ -112,11 +120,16 @@ module pwc_intake (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      write_addr <= beat_index;
-      write_data <= s_axis_tdata;
-    end
+  pwc_icg u_beat_icg (
+    .clk     (free_clk),
+    .en      (accept),
+    .scan_en (scan_en),
+    .gclk    (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    write_addr <= beat_index;
+    write_data <= s_axis_tdata;
   end
 
   // --------------------------------------------------------------------------
@@ -150,5 +163,13 @@ module pwc_intake (
       bank_full <= (bank_full & ~bank_release) | bank_filled;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Unit clock enable
+  // --------------------------------------------------------------------------
+
+  // Every register of the unit changes only on an accepted beat, while a
+  // one-cycle pulse is up, or at a selection or a bank release.
+  assign busy = accept | (|write_en) | write_close | frame_error | select_done | (|bank_release);
 
 endmodule

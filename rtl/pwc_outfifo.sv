@@ -6,6 +6,10 @@ module pwc_outfifo (
   input  logic        clk,
   input  logic        rst,
 
+  // Free-running core clock and scan enable, for the register gates
+  input  logic        free_clk,
+  input  logic        scan_en,
+
   // Slot writes from pwc_seq
   output logic        fifo_slot_free,
   input  logic        fifo_wen,
@@ -19,6 +23,7 @@ module pwc_outfifo (
   output logic [6:0]  ram_waddr,
   output logic [63:0] ram_wdata,
   output logic        ram_ren,
+  output logic        ram_read_clock_en,
   output logic [6:0]  ram_raddr,
   input  logic [63:0] ram_rdata,
 
@@ -55,6 +60,11 @@ module pwc_outfifo (
   logic        skid_last;
   logic [19:0] skid_user;
 
+  logic        output_load;
+  logic        skid_load;
+  logic        output_clk;
+  logic        skid_clk;
+
   // --------------------------------------------------------------------------
   // Write side
   // --------------------------------------------------------------------------
@@ -85,6 +95,10 @@ module pwc_outfifo (
 
   assign ram_ren   = issue;
   assign ram_raddr = {read_slot, read_beat};
+
+  // The read clock runs while any set is unread, which covers every issue
+  // without m_axis_tready on the gate's enable path.
+  assign ram_read_clock_en = unread != 3'd0;
 
   // --------------------------------------------------------------------------
   // Slot pointers
@@ -163,20 +177,33 @@ module pwc_outfifo (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!m_axis_tvalid | m_axis_tready) begin
-      if (skid_valid) begin
-        m_axis_tdata <= skid_data;
-        m_axis_tuser <= skid_user;
-      end else if (inflight) begin
-        m_axis_tdata <= ram_rdata;
-        m_axis_tuser <= slot_user[inflight_slot];
-      end
-    end else if (inflight) begin
-      skid_data <= ram_rdata;
-      skid_last <= inflight_last;
-      skid_user <= slot_user[inflight_slot];
-    end
+  // Output and skid data load on gated clocks, in place of load enables
+  assign output_load = (!m_axis_tvalid | m_axis_tready) & (skid_valid | inflight);
+  assign skid_load   = m_axis_tvalid & !m_axis_tready & inflight;
+
+  pwc_icg u_output_icg (
+    .clk     (free_clk),
+    .en      (output_load),
+    .scan_en (scan_en),
+    .gclk    (output_clk)
+  );
+
+  pwc_icg u_skid_icg (
+    .clk     (free_clk),
+    .en      (skid_load),
+    .scan_en (scan_en),
+    .gclk    (skid_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    m_axis_tdata <= skid_valid ? skid_data : ram_rdata;
+    m_axis_tuser <= skid_valid ? skid_user : slot_user[inflight_slot];
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= ram_rdata;
+    skid_last <= inflight_last;
+    skid_user <= slot_user[inflight_slot];
   end
 
   assign busy = (unread != 3'd0) | m_axis_tvalid | inflight | prg_done;

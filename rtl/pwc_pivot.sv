@@ -7,6 +7,10 @@ module pwc_pivot #(
 ) (
   input  logic                clk,
 
+  // Free-running core clock and scan enable, for the register gates
+  input  logic                free_clk,
+  input  logic                scan_en,
+
   // lane sum and coefficients
   input  logic [80*LANES-1:0] lane_acc,
   output logic [35:0]         norm,
@@ -66,7 +70,7 @@ module pwc_pivot #(
   logic [39:0]      total_im;
   logic [39:0]      sum_re;
   logic [39:0]      sum_im;
-  logic [2:0][35:0] coeff;
+  wire  [2:0][35:0] coeff;
 
   always_comb begin
     total_re = '0;
@@ -84,11 +88,23 @@ module pwc_pivot #(
 
   assign norm = sum_re[35:0];
 
-  // Coefficient r_jk is kept per column k = 1..3.
-  always_ff @(posedge clk) begin
-    if (coeff_load) begin
-      coeff[coeff_column - 2'd1] <= {coefficient(sum_im), coefficient(sum_re)};
+  // Coefficient r_jk is kept per column k = 1..3, each on its own gate.
+  for (genvar column = 1; column < 4; column++) begin : g_coeff
+    logic        coeff_clk;
+    logic [35:0] stored;
+
+    pwc_icg u_icg (
+      .clk     (free_clk),
+      .en      (coeff_load && coeff_column == 2'(column)),
+      .scan_en (scan_en),
+      .gclk    (coeff_clk)
+    );
+
+    always_ff @(posedge coeff_clk) begin
+      stored <= {coefficient(sum_im), coefficient(sum_re)};
     end
+
+    assign coeff[column - 1] = stored;
   end
 
   // --------------------------------------------------------------------------
@@ -97,36 +113,69 @@ module pwc_pivot #(
 
   // Q2[l][k] is zero for l > k. Entries of columns 0 to 2 are kept when
   // their scaling pass writes rows 16 to 18; column 3 stays in the pivot.
-  logic [19:0][31:0] pivot;
-  logic [5:0][31:0]  q2;
+  wire [19:0][31:0] pivot;
+  wire [5:0][31:0]  q2;
 
-  always_ff @(posedge clk) begin
-    if (pivot_write) begin
-      pivot[2*pivot_pair]     <= pivot_word[31:0];
-      pivot[2*pivot_pair + 1] <= pivot_word[63:32];
+  // Each row pair of the pivot loads on a gate of its own.
+  for (genvar pair = 0; pair < 10; pair++) begin : g_pair
+    logic             pair_clk;
+    logic [1:0][31:0] stored;
+
+    pwc_icg u_icg (
+      .clk     (free_clk),
+      .en      (pivot_write && pivot_pair == 4'(pair)),
+      .scan_en (scan_en),
+      .gclk    (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+      stored <= pivot_word;
     end
+
+    assign pivot[2*pair +: 2] = stored;
   end
 
-  // q2 holds Q2[0][0], Q2[0][1], Q2[1][1], Q2[0][2], Q2[1][2], Q2[2][2]
-  always_ff @(posedge clk) begin
-    if (pivot_write && pivot_pair == 4'd8) begin
-      case (pivot_column)
-        2'd0: q2[0] <= pivot_word[31:0];
-        2'd1: begin
-          q2[1] <= pivot_word[31:0];
-          q2[2] <= pivot_word[63:32];
-        end
-        2'd2: begin
-          q2[3] <= pivot_word[31:0];
-          q2[4] <= pivot_word[63:32];
-        end
-        default: ;
-      endcase
-    end
-    if (pivot_write && pivot_pair == 4'd9 && pivot_column == 2'd2) begin
-      q2[5] <= pivot_word[31:0];
-    end
+  // q2 holds Q2[0][0], Q2[0][1], Q2[1][1], Q2[0][2], Q2[1][2], Q2[2][2],
+  // loaded in four groups when the scaling passes write rows 16 to 18
+  logic [3:0] q2_load;
+  logic [3:0] q2_clk;
+
+  assign q2_load[0] = pivot_write && pivot_pair == 4'd8 && pivot_column == 2'd0;
+  assign q2_load[1] = pivot_write && pivot_pair == 4'd8 && pivot_column == 2'd1;
+  assign q2_load[2] = pivot_write && pivot_pair == 4'd8 && pivot_column == 2'd2;
+  assign q2_load[3] = pivot_write && pivot_pair == 4'd9 && pivot_column == 2'd2;
+
+  for (genvar group = 0; group < 4; group++) begin : g_q2
+    pwc_icg u_icg (
+      .clk     (free_clk),
+      .en      (q2_load[group]),
+      .scan_en (scan_en),
+      .gclk    (q2_clk[group])
+    );
   end
+
+  logic [31:0]      q2_column0;
+  logic [1:0][31:0] q2_column1;
+  logic [1:0][31:0] q2_column2;
+  logic [31:0]      q2_last;
+
+  always_ff @(posedge q2_clk[0]) begin
+    q2_column0 <= pivot_word[31:0];
+  end
+
+  always_ff @(posedge q2_clk[1]) begin
+    q2_column1 <= pivot_word;
+  end
+
+  always_ff @(posedge q2_clk[2]) begin
+    q2_column2 <= pivot_word;
+  end
+
+  always_ff @(posedge q2_clk[3]) begin
+    q2_last <= pivot_word[31:0];
+  end
+
+  assign q2 = {q2_last, q2_column2, q2_column1, q2_column0};
 
   function automatic logic [31:0] q2_entry(input logic [1:0] layer, input logic [1:0] column);
     case ({layer, column})

@@ -26,6 +26,7 @@ module pwc_seq #(
 
   // working SRAMs
   output logic [1:0]          work_ren,
+  output logic [1:0]          work_read_clock_en,
   output logic [6:0]          work_raddr0,
   output logic [6:0]          work_raddr1,
   output logic [1:0]          work_wen,
@@ -614,6 +615,13 @@ module pwc_seq #(
   assign work_ren    = {read && engine_bank, read && !engine_bank};
   assign work_raddr0 = read_word;
   assign work_raddr1 = read_word;
+
+  // Read clock of the working SRAMs, from registers alone: every slot that
+  // can issue a read, whether or not the FIFO stalls it
+  logic read_window;
+
+  assign read_window        = engine_active && pass_idle == 4'd0;
+  assign work_read_clock_en = {read_window && engine_bank, read_window && !engine_bank};
 
   // --------------------------------------------------------------------------
   // Lane and operand controls, one cycle after the read

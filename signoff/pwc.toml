@@ -117,3 +117,30 @@ says    = "FAIL  idle: outfifo_clk gave"
 patch   = "tests/faults/cdc_no_quiet.patch"
 command = "make check-assert"
 says    = "ASSERT FAIL holding register changed"
+
+# Faults in the SRAM, unit and register gates, which only the second gate
+# bench sees
+
+[[fault]]
+patch   = "tests/faults/power_work_read_on.patch"
+command = "make check-power-gates"
+says    = "FAIL  idle: u_work_ram1.read_clk gave"
+
+[[fault]]
+patch   = "tests/faults/power_skid_scan.patch"
+command = "make check-power-gates"
+says    = "FAIL  scan: u_outfifo.skid_clk gave 0 edges"
+
+[[fault]]
+patch   = "tests/faults/power_intake_reset.patch"
+command = "make check-power-gates"
+says    = "FAIL  reset: intake_clk gave 0 edges"
+
+# -----------------------------------------------------------------------------
+# Goals
+# -----------------------------------------------------------------------------
+
+# Power at TT on the workload, 20% under release 1.0's 51.1 mW
+[[goal]]
+figure = "power_mw"
+max    = 40.9
