@@ -423,6 +423,34 @@ paths:
 	$(call paths_run,shift,FF,min,1) >> $(PATHS)/summary.txt
 	@cat $(PATHS)/summary.txt
 
+# Sign-off bench workload with the duty counters bound in, a report for the
+# power plan and not a check
+DUTY_OUT ?= $(CHECKS)/duty
+
+.PHONY: duty power-units
+duty:
+	@test -n "$(strip $(ASSERT_FILES))" || { echo "FAIL  duty: no RTL in design.json"; exit 1; }
+	@rm -rf $(DUTY_OUT) && mkdir -p $(DUTY_OUT)
+	verilator $(ASSERT_FLAGS) --Mdir $(DUTY_OUT)/obj --top-module pwc_tb -o bench \
+	  models/*.v $(ASSERT_FILES) tb/pwc_tb.sv tb/pwc_duty.sv > $(DUTY_OUT)/build.log 2>&1 \
+	  || { tail -n 20 $(DUTY_OUT)/build.log; echo "FAIL  duty: build"; exit 1; }
+	@log=$(DUTY_OUT)/run.workload.log; \
+	$(DUTY_OUT)/obj/bench +verilator+seed+1 +test=workload +period_ns=$(ASSERT_PERIOD) > $$log 2>&1; \
+	code=$$?; \
+	grep '^DUTY ' $$log > $(DUTY_OUT)/duty.txt; \
+	last=$$(grep -v -e '^- ' -e '^DUTY ' $$log | grep -v '^$$' | tail -n 1); \
+	if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && [ -s $(DUTY_OUT)/duty.txt ]; then \
+	  cat $(DUTY_OUT)/duty.txt; echo "PASS  duty workload"; \
+	else \
+	  echo "FAIL  duty workload (exit $$code)"; grep -m 3 -E 'BENCH FAIL|%Error' $$log; exit 1; \
+	fi
+
+# Power of the sign-off run by unit and group
+power-units:
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/power_by_unit.py --instances $(SIGNOFF_OUT)/power/instances.tsv \
+	  --netlist $(OUT)/final.v --report $(SIGNOFF_OUT)/report.json | tee $(CHECKS)/power_units.txt
+
 # The clock check needs a tree, so it is left out until 8_cts.odb exists.
 checks:
 	@status=0; summary=""; \
