@@ -13,11 +13,46 @@ set dbu [$block getDbUnitsPerMicron]
 # Clock gates
 # ----------------------------------------------------------------------------
 
-# Each ICGx1 would drive the wire to the root of its subtree, which the
-# builder puts at the middle of the gate's registers (75 ps at SS for the
-# engine gate). The gates move there first.
+# A macro gate drives the clock pins of one SRAM port. It is placed 2 um
+# out from the middle of those pins, on the side that faces the logic.
+proc macro_clock_pins {gate} {
+  set pins {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+set macro_gates {}
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {![string match ICG* [[$inst getMaster] getName]] || ![llength [macro_clock_pins $inst]]} continue
+  lappend macro_gates $inst
+  set xs {}
+  set ys {}
+  foreach iterm [macro_clock_pins $inst] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set macro [[lindex [macro_clock_pins $inst] 0] getInst]
+  set box [$macro getBBox]
+  set side [expr {$x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
+  set x [expr {$x + $side * 2 * $dbu}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  puts [format "cts: %s placed at (%.1f, %.1f), beside the clock pins of %s" [$inst getName] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$macro getName]]
+}
+
+# Each other ICGx1 would drive the wire to the root of its subtree, which
+# the builder puts at the middle of the gate's registers (75 ps at SS for
+# the engine gate). The gates move there first.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || $inst in $macro_gates} continue
   set xs {}
   set ys {}
   foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
@@ -38,20 +73,22 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 # The tree builder puts SRAM clock pins on a macro tree of their own, which
-# arrives well before the registers. They leave the clock net here and join
-# the register tree once it is built. A buffer in front of them would not
-# serve, since the builder skips a net that already loads a clock buffer
-# (CTS-0105).
+# arrives well before the registers. Each SRAM port has its own gate, so the
+# gates' clock inputs leave the clock net here and join the register tree
+# once it is built. A buffer in front of them would not serve, since the
+# builder skips a net that already loads a clock buffer (CTS-0105).
 set macro_pins {}
-foreach iterm [$root_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend macro_pins $iterm
+foreach gate $macro_gates {
+  set iterm [$gate findITerm CLK]
+  if {[$iterm getNet] ne $root_net} {
+    error "cts: [$gate getName] is not clocked from the clk port's net"
   }
+  lappend macro_pins $iterm
 }
 foreach iterm $macro_pins {
   $iterm disconnect
 }
-puts "cts: [llength $macro_pins] macro clock pins held off the tree"
+puts "cts: [llength $macro_pins] macro gates held off the tree"
 
 # ----------------------------------------------------------------------------
 # Tree
@@ -193,8 +230,9 @@ balance [[$block findBTerm clk] getNet] $::env(CTS_BALANCE_DEPTH)
 
 # Each SRAM gets a chain of clock buffers beside its clock pins, fed from
 # the nearest net of the free-running tree that arrives at least two steps
-# early, and long enough to bring the SRAM to the mean register arrival.
-# Nets behind a clock gate are never used, so no SRAM is gated.
+# early, and long enough to bring the SRAM's clock pins, behind their gates,
+# to the mean register arrival. Nets behind a unit or bank gate are never
+# used, so each SRAM port is gated once.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -237,17 +275,20 @@ while {[llength $frontier]} {
 }
 
 set groups {}
+set sram_pins {}
 foreach iterm $macro_pins {
-  dict lappend groups [$iterm getInst] $iterm
+  set gate [$iterm getInst]
+  set macro [[lindex [macro_clock_pins $gate] 0] getInst]
+  dict lappend groups $macro $iterm
+  dict lappend sram_pins $macro {*}[macro_clock_pins $gate]
 }
 set step $::env(CTS_DELAY_STEP)
-dict for {inst pins} $groups {
-  lassign [[lindex $pins 0] getAvgXY] found x y
+proc nearest_feed {feeds x y limit} {
   set best NULL
   set best_distance inf
   foreach net $feeds {
     set driver [driver_of $net]
-    if {$driver eq "NULL" || [late_arrival [list $driver]] > $target - 2 * $step} continue
+    if {$driver eq "NULL" || [late_arrival [list $driver]] > $limit} continue
     foreach iterm [$net getITerms] {
       lassign [$iterm getAvgXY] found pin_x pin_y
       set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
@@ -257,28 +298,50 @@ dict for {inst pins} $groups {
       }
     }
   }
+  return $best
+}
+
+dict for {inst pins} $groups {
+  set clock_pins [dict get $sram_pins $inst]
+  lassign [[lindex $clock_pins 0] getAvgXY] found x y
 
   set name [string map {. _} [$inst getName]]_clk
   set box [$inst getBBox]
   set side [expr {$x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
-  set location [list [expr {($x + $side * 3 * $dbu) / double($dbu)}] [expr {$y / double($dbu)}]]
+  set location [list [expr {($x + $side * 4 * $dbu) / double($dbu)}] [expr {$y / double($dbu)}]]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)] ${name}_buffer]
   set net [odb::dbNet_create $block $name]
-  [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $net
   foreach iterm $pins {
     $iterm connect $net
   }
   $buffer setLocation {*}[lmap value $location {expr {round($value * $dbu)}}]
   $buffer setPlacementStatus PLACED
-  estimate_parasitics -placement
+
+  # The wire to the SRAM, the buffer and the gate come after the feed, so a
+  # feed that leaves the clock pins late is traded for one that arrives
+  # earlier by as much as they were late.
+  set limit [expr {$target - 2 * $step}]
+  for {set attempt 0} {$attempt < 6} {incr attempt} {
+    set best [nearest_feed $feeds $x $y $limit]
+    if {$best eq "NULL"} {
+      error "cts: no clock net arrives before [format %.0f $limit] ps for [$inst getName]"
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $best
+    estimate_parasitics -placement
+    set late [expr {[late_arrival $clock_pins] - $target}]
+    if {$late <= $step / 2.0} break
+    puts [format "cts: %s %.0f ps late from %s" [$inst getName] $late [$best getName]]
+    set limit [expr {[late_arrival [list [driver_of $best]]] - $late}]
+  }
 
   # Delay buffers go in at the head of the chain while the SRAM is a full
   # step early, with the step measured on the buffers already added.
   set count 1
   set per_buffer $step
   for {set round 0} {$round < 6} {incr round} {
-    set arrival [late_arrival $pins]
+    set arrival [late_arrival $clock_pins]
     set more [expr {int(floor(($target - $arrival) / $per_buffer + 0.25))}]
     if {$more <= 0} break
     set head [sta_pin [$buffer findITerm A]]
@@ -287,11 +350,11 @@ dict for {inst pins} $groups {
         -location $location -buffer_name ${name}_delay -net_name ${name}_delay_net
     }
     estimate_parasitics -placement
-    set per_buffer [expr {max(5.0, ([late_arrival $pins] - $arrival) / $more)}]
+    set per_buffer [expr {max(5.0, ([late_arrival $clock_pins] - $arrival) / $more)}]
     incr count $more
   }
   puts [format "cts: %s from %s through %d buffers, %.0f ps against a mean of %.0f ps" [$inst getName] \
-    [$best getName] $count [late_arrival $pins] $target]
+    [$best getName] $count [late_arrival $clock_pins] $target]
 }
 
 # ----------------------------------------------------------------------------
