@@ -459,9 +459,12 @@ when the sink stalls, and a read is issued only when its word will find room.
 Of the RAM inputs, ``m_axis_tready`` drives only the read enable and never the
 read address.
 
-Read data appears after the clock edge that samples the read address. Both
-clocks of each register file are tied to ``clk`` and its write mask to all
-ones. An intake bank is written only while it is being filled and read only
+Read data appears after the clock edge that samples the read address. Each
+SRAM clock pin is driven from ``clk`` through a clock gate of its own, which
+opens for every access of that port (Sections 6.3 and 12.4). While a gate is
+closed the macro's read data holds the last word read, as with its read
+enable low, and no logic takes the read data then. The write mask of each
+register file is tied to all ones. An intake bank is written only while it is being filled and read only
 while it is full. ``pwc_seq`` never reads and writes the same working SRAM
 word in one cycle, and the FIFO writes only free slots and reads only
 committed ones, so no macro sees a read and a write of one word together.
@@ -506,29 +509,58 @@ Emersonite-PWC Interface, Section 7.
 6.3 Clock gates
 ---------------
 
-Three ``pwc_icg`` instances wrap the kit's LVT clock gate
-(``ICGx1_ASAP7_75t_L``), with SE driven by ``scan_en``. The gated units and
-the terms of each enable are listed below.
+Thirty-four ``pwc_icg`` instances wrap the kit's LVT clock gate
+(``ICGx1_ASAP7_75t_L``), with SE driven by ``scan_en``. Every gate takes the
+free-running ``clk``, so no clock passes two gates. Four unit gates clock
+whole units, eight SRAM gates clock one macro port each, and twenty-two bank
+gates clock one register bank each in place of its load enable. They are
+listed below with the terms of each enable.
 
-=================  ==========================================  ================================================
-Instance           Clocks                                      Enable
-=================  ==========================================  ================================================
-``u_engine_icg``   ``pwc_seq``, lanes, ``pwc_isqrt``,          engine busy, a full bank, a bank release, a FIFO
-                   ``pwc_pivot``                               commit, ``core_rst``
-``u_select_icg``   ``pwc_norm``, ``pwc_select``                an intake write, norm busy, select busy,
-                                                               ``core_rst``
-``u_outfifo_icg``  ``pwc_outfifo``                             FIFO busy, a FIFO commit, ``core_rst``
-=================  ==========================================  ================================================
+============================================  ==========================================  ================================================
+Instance                                      Clocks                                      Enable
+============================================  ==========================================  ================================================
+``u_engine_icg``                              ``pwc_seq``, lanes, ``pwc_isqrt``,          engine busy, a full bank, a bank release, a FIFO
+                                              ``pwc_pivot``                               commit, ``core_rst``
+``u_select_icg``                              ``pwc_norm``, ``pwc_select``                an intake write, norm busy, select busy,
+                                                                                          ``core_rst``
+``u_outfifo_icg``                             ``pwc_outfifo``                             FIFO busy, a FIFO commit, ``core_rst``
+``u_intake_icg``                              ``pwc_intake``                              an accepted beat, ``write_en``, ``write_close``,
+                                                                                          ``frame_error``, a selection, a bank release,
+                                                                                          ``core_rst``
+``u_intake_ram0.u_icg``, ``u_intake_ram1``    intake SRAM ``clk``                         ``intake_ce`` of the bank (intake write or copy
+                                                                                          read)
+``u_work_ram0.u_read_icg``, ``u_work_ram1``   working SRAM ``rclk``                       engine active, no pass gap, the SRAM's bank
+``u_work_ram0.u_write_icg``, ``u_work_ram1``  working SRAM ``wclk``                       ``work_wen`` of the SRAM (copy or engine write)
+``u_wfifo_ram.u_read_icg``                    FIFO SRAM ``rclk``                          a committed slot unread
+``u_wfifo_ram.u_write_icg``                   FIFO SRAM ``wclk``                          ``fifo_wen`` (weight beat write)
+``u_pivot.g_pair[0..9].u_icg``                pivot rows 2p and 2p+1                      ``pivot_write``, ``pivot_pair`` = p
+``u_pivot.g_q2[0..3].u_icg``                  Q2 entries of column 0, 1, 2, and Q2[2][2]  ``pivot_write`` of pair 8 (columns 0 to 2) or
+                                                                                          pair 9 (column 2)
+``u_pivot.g_coeff[1..3].u_icg``               projection coefficient of column k          ``coeff_load``, ``coeff_column`` = k
+``g_lane[l].u_lane.u_rows_icg``               the lane's Booth row registers and ``a2``   an operation in lane stage 1 (``active1``)
+``u_intake.u_beat_icg``                       ``write_addr``, ``write_data``              an accepted beat
+``u_outfifo.u_output_icg``                    ``m_axis_tdata``, ``m_axis_tuser``          output register load
+``u_outfifo.u_skid_icg``                      skid data, last and user                    skid register load (``m_axis_tready`` low with
+                                                                                          a word in flight)
+============================================  ==========================================  ================================================
 
-Every enable is an OR of flop outputs. ``core_rst`` opens every gate, so that
-the synchronous reset reaches the gated flops. The engine gate also stays open
-for the one-cycle pulses of ``pwc_seq``, because a pulse needs an edge to end.
-The intake, the crossings, the register file and the clock pins of all SRAM
-macros run on the ungated clocks.
+Every unit and SRAM enable is an OR or AND of flop outputs. The intake and
+FIFO bank enables and the intake unit enable also take ``s_axis_tvalid`` or
+``m_axis_tready``, within their port budgets. ``core_rst`` opens every unit
+gate, so that the synchronous reset reaches the gated flops. The SRAMs and
+the banks have no reset, so their gates stay closed in reset. The engine gate
+also stays open for the one-cycle pulses of ``pwc_seq``, because a pulse needs
+an edge to end, and the intake gate likewise for its own pulses. The
+crossings and the register file run on the ungated clocks. Section 12.4
+gives the reasons for each enable and what a gated SRAM's outputs do.
 
 A unit with no work has its gate closed, so that its flops see no edge of
 ``clk``, and register accesses open no gate. With ``scan_en`` at 1 every gate
-passes every edge of ``clk``.
+passes every edge of ``clk``. ``make check-gates`` shows this for the three
+gates of release 1.0, and ``make check-power-gates`` for the other
+thirty-one: each runs while its unit works, stops while the block is idle,
+passes every edge in scan, and the intake gate passes every edge in core
+reset.
 
 6.4 Crossings
 -------------
@@ -633,12 +665,14 @@ power only.
 
 The clock enters at the southwest corner. The tree is built from the ``clk``
 pin by the tree builder, with clock wires estimated on M5, so that gated and
-free branches are balanced together. Clock buffers and the three ``pwc_icg``
+free branches are balanced together. Clock buffers and the ``pwc_icg``
 cells are LVT, because an RVT tree across the die comes to about 370 ps at SS.
 Leaf clusters hold at most 30 registers within 40 um, which keeps clock-pin
-slew under 60 ps at TT. The five SRAMs' clock pins are taken off the net
-before the build and hung on the register tree afterwards, each through a
-buffer chain that brings it to the mean register arrival. A buffer at the
+slew under 60 ps at TT. The eight SRAM gates, which drive the
+SRAMs' clock pins, are taken off the net before the build and hung on the
+register tree afterwards, one buffer chain for each SRAM. The chain's feed
+and length are chosen so that the SRAM's clock pins, behind their gates,
+arrive at the mean register arrival. A buffer at the
 ``clk`` pin drives the wire to the root.
 
 Insertion delay must be at most 350 ps and skew at most 80 ps at both SS and
@@ -789,8 +823,7 @@ macro on top of their Liberty power::
    2 x 1.8 mW + 3 x 1.4 mW = 7.8 mW   (about 11 mA at 0.7 V)
 
 The logic power comes from the power analysis with the activity of the
-sustained workload. Neither the power analysis nor the IR analysis has been
-run. The drop of the chip grid up to the block's pins adds to the block's own,
+sustained workload (Section 12). The drop of the chip grid up to the block's pins adds to the block's own,
 and how the limit is shared between the two levels is set by chip
 integration (Emersonite-PWC Integration, Section 5).
 
@@ -804,3 +837,188 @@ filled, and the sign-off goal holds it to 512. It measures 313 cycles (295 ns)
 at two lanes (r03), a margin of 199 cycles (39%). The intake needs 256 beats
 for a PRG of 32 candidates and fewer at lower counts, so the engine sets the
 pace and the second intake bank absorbs the difference.
+
+12 Power
+========
+
+12.1 Release 1.0
+----------------
+
+The sign-off's power analysis runs the routed netlist on the sustained
+workload (test=workload, 20 PRGs of 32 candidates, 6,392 ns) at TT with the
+extracted parasitics, and sums the power of every instance. For release 1.0
+(r10) it gave 51.1 mW, split by the sign-off's own groups as follows.
+
+======================  ======  ==============================================
+Group                   mW      Note
+======================  ======  ==============================================
+SRAM macros             31.3    23.5 from the clock pins of the SRAM views,
+                                7.8 from the macro budget that the sign-off
+                                adds as a constant
+combinational           9.4
+sequential              6.9     4,884 registers
+clock network           3.6     tree buffers and the three clock gates
+total                   51.1    of which 0.65 mW is leakage
+======================  ======  ==============================================
+
+The SRAM views charge 1.345 pJ on each edge of each clock pin, whether the
+port is accessed or not, so a clock pin that runs on every cycle of ``clk``
+costs 2.85 mW at 1.06 GHz. Every SRAM clock pin ran on the ungated ``clk``
+(eight pins: one per intake SRAM, two per register file). The SRAM figures
+rest on the typical-only views and are estimates. The 7.8 mW budget is
+1.8 mW per 256x64 macro and 1.4 mW per 128x64 macro (Section 11.4). It does
+not depend on activity, and no change to the design moves it.
+
+The power by unit is given below, as ``make power-units`` reports it from the
+sign-off's instance table. Combinational cells that carry no unit name are
+counted in the unit whose registers their outputs reach, and tree buffers
+that clock registers of several units are counted under clock tree.
+
+==================  ======  ==========  =============  ======  =====
+Unit                SRAM    sequential  combinational  clock   total
+==================  ======  ==========  =============  ======  =====
+``g_lane[0]``       .       1.59        3.31           0.37    5.27
+``g_lane[1]``       .       1.61        3.35           0.14    5.10
+``u_pivot``         .       1.18        0.37           0.10    1.65
+``u_norm``          .       0.50        0.98           0.11    1.59
+``u_isqrt``         .       0.63        0.82           0.10    1.54
+``u_seq``           .       0.71        0.04           0.12    0.86
+``u_intake``        .       0.27        0.11           0.03    0.41
+``u_select``        .       0.20        0.03           0.01    0.24
+``u_outfifo``       .       0.05        0.01           0.02    0.08
+other logic         .       0.15        0.02           0.08    0.25
+``u_intake_ram0``   2.99    .           0.11           0.02    3.12
+``u_intake_ram1``   2.98    .           0.00           0.02    3.01
+``u_work_ram0``     5.84    .           0.11           0.04    5.99
+``u_work_ram1``     5.84    .           0.07           0.04    5.95
+``u_wfifo_ram``     5.84    .           0.05           0.04    5.92
+clock tree          .       .           .              2.38    2.38
+macro budget        7.80    .           .              .       7.80
+total               31.29   6.87        9.38           3.59    51.13
+==================  ======  ==========  =============  ======  =====
+
+Other logic is ``u_regs``, ``u_cdc``, ``u_rst_sync``, ``u_hclk_mux``, the top
+level and its three clock gates. Logic that drives an SRAM's address and data
+pins is counted with that SRAM.
+
+12.2 Duty on the workload
+-------------------------
+
+``make duty`` runs the workload of the sign-off bench with counters bound into
+the RTL, and counts the cycles of ``clk`` after core reset (6,744) in which
+each access or load is requested. The SRAM ports and the wide register banks
+are listed below.
+
+==============================  =========================================  =====  ======
+Port or bank                    Request                                    Bits   Duty
+==============================  =========================================  =====  ======
+intake SRAM 0 and 1, ``clk``    intake write or copy read of the bank      .      42.7%
+working SRAM 0 and 1, ``rclk``  engine read of the SRAM                    .      41.5%
+working SRAM 0 and 1, ``wclk``  copy or engine write of the SRAM           .      20.8%
+FIFO SRAM, ``rclk``             read of a committed slot                   .      9.5%
+FIFO SRAM, ``wclk``             weight beat write                          .      9.5%
+pivot column, per row pair      scaling pass write of the pair             64     1.2%
+Q2 entries, four groups         scaling pass write of rows 16 to 18        192    0.3%
+projection coefficients         dot pass end of the column                 108    0.6%
+lane row registers, per lane    an operation in lane stage 1               320    83.0%
+intake beat register            accepted beat                              72     75.9%
+FIFO output register            word into ``m_axis_tdata``                 84     9.5%
+FIFO skid register              word held while ``m_axis_tready`` is low   85     0.0%
+norm running total              squared beat valid                         66     75.9%
+selector entries                entry load                                 164    1.1 to 3.6%
+sequencer PRG records           copy start, engine start                   144    0.3%
+==============================  =========================================  =====  ======
+
+The engine gate is open in 93.6% of these cycles, the norm and selector gate
+in 76.5% and the FIFO gate in 10.7%. The intake, whose registers change only
+on an accepted beat or a one-cycle pulse, needs its clock in 76.4%.
+
+12.3 Measures and expected savings
+----------------------------------
+
+A clock gate in front of a port or bank removes the power of the cycles in
+which its enable is low. For an SRAM clock pin that is (1 - duty) x 2.85 mW.
+For a register bank the clock-pin power of its flops scales the same way, and
+the load-enable mux that recirculated the held value goes away. The expected
+savings on the workload are given below.
+
+==========================================  ===========  ==================
+Measure                                     Pins, flops  Saving (mW)
+==========================================  ===========  ==================
+intake SRAM clock gates                     2 pins       3.3 (estimate)
+working SRAM read clock gates               2 pins       3.3 (estimate)
+working SRAM write clock gates              2 pins       4.5 (estimate)
+FIFO SRAM read and write clock gates        2 pins       5.2 (estimate)
+pivot column, Q2 and coefficient gates      940 flops    about 1.0
+lane row register gates                     640 flops    about 0.1
+intake unit and beat register gates         158 flops    about 0.1
+FIFO output and skid register gates         169 flops    below 0.1
+total                                                    about 17.5
+==========================================  ===========  ==================
+
+The SRAM savings are estimates, because they rest on the per-edge energy of
+the typical-only views. Each new gate costs its own clock power, about as
+much as two flops. The remaining enable-loaded banks are left on their unit
+clocks. The norm running total loads in 76% of cycles and its unit gate is
+already closed for the rest. The selector entries, the sequencer records and
+the crossing registers are gated by their unit clocks, are at most 164 bits
+each, and together hold under 0.3 mW of clock-pin power. The lane pipeline
+registers outside the row registers load in every engine cycle. The plan
+therefore expects about 33.6 mW on the workload, 34% below release 1.0,
+against the target of 40.9 mW (20%).
+
+12.4 Design
+-----------
+
+Each SRAM port has its own ``pwc_icg`` inside the SRAM wrapper, in front of
+the macro's clock pin. Its enable is a registered access request, an AND or
+OR of flop outputs that covers every access of the port, so the enable
+settles early in the cycle and meets the gate's setup at SS with no path
+from a port. The terms are listed in Section 6.3. Two enables are wider than
+the access. The working SRAM read gate opens for every slot that can issue a
+read (engine active, no pass gap, this SRAM's bank), whether or not the FIFO
+stalls the slot. The FIFO read gate opens while any committed slot is unread,
+so ``m_axis_tready`` stays off the gate's enable.
+
+While its clock is stopped, a macro's read data output holds the last word
+read, exactly as it does with its read enable low on a running clock, and
+its contents are unchanged. No logic takes the read data in such a cycle. The
+lanes take ``work_rdata`` only in the cycle after a read, through the
+operation that the read's slot passes down (``lane_op``). The copy takes
+``intake_rdata`` only in the cycle after a copy read. The FIFO takes its read
+data only with ``inflight`` set, which is one cycle after an issue. Every
+read is inside its gate's enable, so the gate passes the clock edge of every
+read.
+
+Each bank gate replaces a load enable. The flops of the bank now load on
+every edge of their gated clock, and the gate opens only with the old load
+condition, so the bank loads in exactly the cycles it loaded before. Every
+bank gate is fed from the free-running ``clk``, never from a unit's gated
+clock, so no clock passes two gates. Each bank's load condition implies that
+its unit's gate is open (the pivot, Q2, coefficient and lane loads come with
+engine work, and the FIFO output and skid loads with FIFO work), so the bank
+loads on the same edges as before. The bank flops have no reset, and so
+their gates need not open in reset.
+
+The lane row registers had no load enable, and loaded on every engine cycle.
+Their gate opens only with an operation in lane stage 1. Between passes the
+rows hold, so the accumulators sum a repeated product in cycles that no pass
+reads, where before they summed one formed from whatever the idle read port
+held. Every pass starts its accumulation afresh (``first``), so the weights
+are unchanged, as the sign-off bench shows bit for bit.
+
+The intake has a unit gate like the three of release 1.0. Its registers
+change only on an accepted beat, while a one-cycle pulse (``write_en``,
+``write_close``, ``frame_error``) is up, at a selection, or at a bank release.
+Its flops have a synchronous reset, so ``core_rst`` opens the gate.
+
+Every gate passes every edge of ``clk`` with ``scan_en`` at 1, so scan shift
+reaches every flop and every macro clock pin as before. Each gate's enable is
+timed against the gate's clock pin as a clock-gating check in both modes at
+every corner, and the sign-off's slack check includes these checks.
+
+Each macro gate is placed 2 um from the middle of its macro's clock pins, on
+the side that faces the logic. The buffer chain that brings the SRAM to the
+mean register arrival (Section 8) now drives the gates' clock pins, and its
+length is chosen so that the macro clock pins, behind the gates, arrive at
+the mean.

@@ -124,9 +124,15 @@ the design. They are make targets, listed below.
      - Checks
    * - ``check-gates``
      - ``tb/pwc_gates_tb.sv``, Verilator, RTL
-     - The three clock gates open while their units work, close when the
-       block is idle and pass every edge with ``scan_en`` at 1 (Section
-       3.1).
+     - The three clock gates of release 1.0 open while their units work,
+       close when the block is idle and pass every edge with ``scan_en`` at
+       1 (Section 3.1).
+   * - ``check-power-gates``
+     - ``tb/pwc_power_gates_tb.sv``, Verilator, RTL
+     - The 31 SRAM, unit and bank gates of release 1.1 give an edge in every
+       cycle that needs one and none beyond their enable, close when the
+       block is idle, pass every edge with ``scan_en`` at 1, and the intake
+       gate passes every edge in core reset (Section 3.2).
    * - ``check-x``
      - ``tests/xcheck/pwc_xcheck_tb.sv``, Icarus Verilog, RTL
      - Control outputs hold 0 or 1, never X or Z, from the first edge after
@@ -206,14 +212,60 @@ The FIFO gate closes last, because its enable holds for the PRG_DONE pulse,
 which ends on the edge after beat 31 is taken. ``outfifo_clk`` gives its last
 edge there, so the bound of 4 edges leaves 3 edges of bench margin.
 
+3.2 SRAM, unit and bank gates
+-----------------------------
+
+``make check-power-gates`` builds ``tb/pwc_power_gates_tb.sv`` in the same way
+from the folder ``POWER_GATES_RTL`` (default ``rtl``). The bench sends two
+PRGs of four candidates, one into each intake bank and working SRAM, and
+holds ``m_axis_tready`` low one cycle in three, so that the skid register
+loads. It counts the rising edges of each gated clock of Emersonite-PWC
+Specification, Section 6.3, other than the three of Section 3.1, and
+rebuilds each gate's enable and each port's or bank's use from the signals
+that feed them, so a wrong enable at a gate is seen. The check passes when
+every item below passes for every gate and the last line is POWER GATES
+PASS. It takes about 17 s, nearly all of it the build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Item
+     - Pass condition
+   * - working
+     - Over the two PRGs, the gated clock gives at least one edge for each
+       cycle in which its macro port or bank is used (an SRAM access, a
+       bank load) and at most one for each cycle in which its enable is
+       high.
+   * - idle
+     - No edge in the 500 ``clk`` cycles that start 4 edges after the last
+       weight beat is taken, while registers are read over AHB.
+   * - scan, scan_release
+     - An edge on each of 100 ``clk`` edges with ``test_mode`` and
+       ``scan_en`` at 1, and none in the 100 cycles after both fall.
+   * - reset, reset_release
+     - ``intake_clk`` only: an edge on each of 20 ``clk`` edges with
+       ``core_rst`` high, and none in the 100 cycles after it falls.
+   * - traffic, ahb
+     - 64 weight beats with two ``m_axis_tlast``, PRG_COUNT reads 2.
+
+Three patches in ``tests/faults`` break one gate each, and the sign-off's
+faults check runs the bench on each: ``power_work_read_on.patch`` ties the
+read gate enable of ``u_work_ram1`` to 1, ``power_skid_scan.patch`` ties the
+skid gate's SE to 0, and ``power_intake_reset.patch`` drops ``core_rst`` from
+the intake gate's enable.
+
 4 Mutant survivors
 ==================
 
 The sign-off's mutant check draws 30 mutants over all modules and 20 more in
-control logic, and runs the sign-off bench on each. In run r09 it caught 27
-of the 30 (26 required) and 19 of the 20 (14 required), after replacing three
-mutants that it proved equivalent. The four survivors are listed below with
-the test that now answers each.
+control logic, and runs the sign-off bench on each. The draw follows each
+expression's text, so the gates of release 1.1 moved some of it. On the RTL
+of release 1.1 it caught 27 of the 30 (26 required) and 19 of the 20 (14
+required), after replacing three mutants that it proved equivalent. The four
+survivors are listed below with the test that answers each. Mutants 14 and
+107 of release 1.0 are no longer drawn, and mutant 107 of release 1.0 is
+drawn again as mutant 108.
 
 .. list-table::
    :header-rows: 1
@@ -227,30 +279,32 @@ the test that now answers each.
        first adder of level 2 of the squarer of element 3.
      - None possible, the mutant is equivalent (Section 4.2).
        ``tests/faults/norm_offset.patch`` copies it.
-   * - 14
-     - ``rtl/pwc_icg.sv`` line 12, ``scan_en`` inverted at pin SE of
-       ``u_outfifo_icg``.
-     - ``check-gates`` fails idle, scan and scan_release for
-       ``outfifo_clk`` with ``tests/faults/gate_outfifo_scan.patch``.
    * - 22
-     - ``rtl/pwc_seq.sv`` line 731, ``work_loaded[0]`` stuck at 1 in the
+     - ``rtl/pwc_seq.sv`` line 739, ``work_loaded[0]`` stuck at 1 in the
        engine gate enable ``u_seq.busy``.
      - ``check-gates`` fails idle and scan_release for ``engine_clk`` with
        ``tests/faults/gate_engine_busy.patch``.
-   * - 107
-     - ``rtl/pwc_outfifo.sv`` line 182, ``inflight`` inverted in the FIFO
+   * - 29
+     - ``rtl/pwc_pivot.sv`` line 174, ``q2_last[18]`` stuck at 0.
+     - None possible, the mutant is equivalent (Section 4.3).
+       ``tests/faults/q2_diag_imag.patch`` copies it.
+   * - 108
+     - ``rtl/pwc_outfifo.sv`` line 209, ``inflight`` inverted in the FIFO
        gate enable ``u_outfifo.busy``.
      - ``check-gates`` fails idle and scan_release for ``outfifo_clk`` with
        ``tests/faults/gate_outfifo_busy.patch``.
 
 The sign-off still counts all four as survivors, because its mutant runs use
-the sign-off bench alone.
+the sign-off bench alone. ``tests/faults/gate_outfifo_scan.patch`` still
+copies mutant 14 of release 1.0 (``scan_en`` inverted at the SE pin of
+``u_outfifo_icg``), and ``check-gates`` still fails on it.
 
 4.1 Clock-gate survivors
 ------------------------
 
-Mutants 14, 22 and 107 leave a gate open while its unit is idle, and mutant
-14 also keeps the FIFO gate closed with ``scan_en`` at 1. The gated clocks
+Mutants 22 and 108 (and 14 and 107 of release 1.0) leave a gate open while
+its unit is idle, and mutant 14 also keeps the FIFO gate closed with
+``scan_en`` at 1. The gated clocks
 reach no port, and the sign-off bench must not look inside the design, so
 every run of it passes with these mutants. ``check-gates`` watches the gated
 clocks directly. Each patch copies its mutant into ``rtl/`` (``patch -p1`` from the
@@ -280,6 +334,25 @@ same PRG, which candidate 0 empties, and never with a constant, so every
 comparison and every selection is unchanged. The norm feeds no other logic
 and no register of Emersonite-PWC Interface, Section 5. No input sequence
 can show the mutant, and it stays a survivor.
+
+4.3 Mutant 29
+-------------
+
+``q2_last`` holds Q2[2][2], element 18 of column 2 after its scaling pass,
+and bit 18 is bit 2 of its imaginary half. The copy writes the alpha block
+with a zero imaginary half, so element 18 of column 2 starts as (alpha, 0),
+and elements 18 of columns 0 and 1 start as (0, 0). Column 0 is never
+updated. The update of column 1 by column 0 subtracts r times q_0[18], which
+is 0 after the scaling of a zero element, so column 1 keeps (0, 0) in row 18
+and q_1[18] is 0. The updates of column 2 by columns 0 and 1 therefore
+subtract 0, and row 18 of column 2 is (alpha, 0) when its scaling pass
+multiplies it by the real root. The imaginary half of the product is 0, it
+rounds to 0, and ``q2_last[31:16]`` is 0 after every load, for every input.
+The mutant cannot change it, and it stays a survivor.
+
+The twelve runs of the sign-off bench give logs equal line for line with and
+without ``q2_diag_imag.patch``, and a probe bound into ``pwc_pivot`` saw a zero
+imaginary half at each of the 212 loads of ``q2_last`` in those runs.
 
 5 Status
 ========
