@@ -13,8 +13,11 @@ set dbu [$block getDbUnitsPerMicron]
 # Clock gates
 # ----------------------------------------------------------------------------
 
-# A macro gate drives the clock pins of one SRAM port. It is placed 2 um
-# out from the middle of those pins, on the side that faces the logic.
+# A macro gate drives the clock pins of one SRAM port. It is placed 3 um
+# out from the middle of those pins, just clear of the 2 um halo, on the
+# side that faces the logic. An ICGx1 alone would drive the pin's 25 fF with
+# a slew of 235 ps at SS, over the SRAM view's 227 ps limit, so a clock
+# buffer beside the gate drives the pins.
 proc macro_clock_pins {gate} {
   set pins {}
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
@@ -26,25 +29,37 @@ proc macro_clock_pins {gate} {
 }
 
 set macro_gates {}
+set gate_pins [dict create]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || ![llength [macro_clock_pins $inst]]} continue
   lappend macro_gates $inst
+  dict set gate_pins $inst [macro_clock_pins $inst]
+}
+
+foreach inst $macro_gates {
   set xs {}
   set ys {}
-  foreach iterm [macro_clock_pins $inst] {
+  foreach iterm [dict get $gate_pins $inst] {
     lassign [$iterm getAvgXY] found x y
     lappend xs $x
     lappend ys $y
   }
   set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  set macro [[lindex [macro_clock_pins $inst] 0] getInst]
+  set macro [[lindex [dict get $gate_pins $inst] 0] getInst]
   set box [$macro getBBox]
   set side [expr {$x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
-  set x [expr {$x + $side * 2 * $dbu}]
+  set x [expr {$x + $side * 3 * $dbu}]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  puts [format "cts: %s placed at (%.1f, %.1f), beside the clock pins of %s" [$inst getName] \
+
+  set loads [lmap iterm [dict get $gate_pins $inst] {
+    sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+  set name [string map {. _} [$inst getName]]
+  insert_buffer -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
+    -buffer_cell $::env(CTS_MACRO_BUFFER) -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name ${name}_buffer -net_name ${name}_net
+  puts [format "cts: %s placed at (%.1f, %.1f) with its buffer, beside the clock pins of %s" [$inst getName] \
     [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$macro getName]]
 }
 
@@ -278,9 +293,9 @@ set groups {}
 set sram_pins {}
 foreach iterm $macro_pins {
   set gate [$iterm getInst]
-  set macro [[lindex [macro_clock_pins $gate] 0] getInst]
+  set macro [[lindex [dict get $gate_pins $gate] 0] getInst]
   dict lappend groups $macro $iterm
-  dict lappend sram_pins $macro {*}[macro_clock_pins $gate]
+  dict lappend sram_pins $macro {*}[dict get $gate_pins $gate]
 }
 set step $::env(CTS_DELAY_STEP)
 proc nearest_feed {feeds x y limit} {
@@ -308,7 +323,7 @@ dict for {inst pins} $groups {
   set name [string map {. _} [$inst getName]]_clk
   set box [$inst getBBox]
   set side [expr {$x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
-  set location [list [expr {($x + $side * 4 * $dbu) / double($dbu)}] [expr {$y / double($dbu)}]]
+  set location [list [expr {($x + $side * 5 * $dbu) / double($dbu)}] [expr {$y / double($dbu)}]]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)] ${name}_buffer]
   set net [odb::dbNet_create $block $name]
   [$buffer findITerm Y] connect $net

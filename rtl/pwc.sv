@@ -452,8 +452,6 @@ module pwc #(
     ) u_lane (
       .clk           (engine_clk),
       .rst           (core_rst),
-      .free_clk      (clk),
-      .scan_en       (scan_en),
       .op            (lane_op[3*lane +: 3]),
       .first         (lane_first[lane]),
       .hold          (lane_hold[lane]),

@@ -120,9 +120,12 @@ module pwc_intake (
     end
   end
 
+  // The beat register loads on every valid beat, accepted or not, so that
+  // s_axis_tvalid reaches the gate without the ready logic. write_en marks
+  // the beats that count.
   pwc_icg u_beat_icg (
     .clk     (free_clk),
-    .en      (accept),
+    .en      (s_axis_tvalid),
     .scan_en (scan_en),
     .gclk    (beat_clk)
   );
@@ -169,7 +172,9 @@ module pwc_intake (
   // --------------------------------------------------------------------------
 
   // Every register of the unit changes only on an accepted beat, while a
-  // one-cycle pulse is up, or at a selection or a bank release.
-  assign busy = accept | (|write_en) | write_close | frame_error | select_done | (|bank_release);
+  // one-cycle pulse is up, or at a selection or a bank release. The gate
+  // takes s_axis_tvalid in place of accept, to keep the ready logic off the
+  // path from the port to the gate.
+  assign busy = s_axis_tvalid | (|write_en) | write_close | frame_error | select_done | (|bank_release);
 
 endmodule

@@ -9,10 +9,6 @@ module pwc_lane #(
   input  logic        clk,
   input  logic        rst,
 
-  // Free-running core clock and scan enable, for the row register gate
-  input  logic        free_clk,
-  input  logic        scan_en,
-
   // controls, one cycle after the read
   input  logic [2:0]  op,
   input  logic        first,
@@ -45,7 +41,6 @@ module pwc_lane #(
   // Operations and widths
   // --------------------------------------------------------------------------
 
-  localparam logic [2:0] OP_IDLE   = 3'd0;
   localparam logic [2:0] OP_NORM   = 3'd1;
   localparam logic [2:0] OP_SCALE  = 3'd2;
   localparam logic [2:0] OP_UPDATE = 3'd4;
@@ -246,7 +241,6 @@ module pwc_lane #(
   logic        weight1;
   logic        first1;
   logic        hold1;
-  logic        active1;
 
   assign take = op != OP_UPDATE;
 
@@ -303,7 +297,6 @@ module pwc_lane #(
       weight1 <= 1'b0;
       first1  <= 1'b0;
       hold1   <= 1'b0;
-      active1 <= 1'b0;
     end
     else begin
       norm1   <= op == OP_NORM;
@@ -312,7 +305,6 @@ module pwc_lane #(
       weight1 <= op == OP_WEIGHT;
       first1  <= first;
       hold1   <= hold;
-      active1 <= op != OP_IDLE;
     end
   end
 
@@ -341,18 +333,7 @@ module pwc_lane #(
   assign b_re = norm1 ? {{2{x[15]}}, x[15:0]}  : y[17:0];
   assign b_im = norm1 ? {{2{x[31]}}, x[31:16]} : y[35:18];
 
-  // The row registers load only behind an operation. Between passes they
-  // hold, and the accumulator sums a repeated product that no pass reads.
-  logic rows_clk;
-
-  pwc_icg u_rows_icg (
-    .clk     (free_clk),
-    .en      (active1),
-    .scan_en (scan_en),
-    .gclk    (rows_clk)
-  );
-
-  always_ff @(posedge rows_clk) begin
+  always_ff @(posedge clk) begin
     rows_re[1:0] <= product_tree(a_re, b_re, update1);
     rows_re[3:2] <= product_tree(a_im, b_im, 1'b0);
     rows_im[1:0] <= product_tree(a_im, b_re, update1);

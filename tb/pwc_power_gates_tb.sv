@@ -124,7 +124,7 @@ module pwc_power_gates_tb;
   // Gate list
   // --------------------------------------------------------------------------
 
-  localparam int GATES       = 31;
+  localparam int GATES       = 29;
   localparam int INTAKE_UNIT = 8;
 
   string gate_name [GATES] = '{
@@ -141,8 +141,7 @@ module pwc_power_gates_tb;
     "u_pivot.g_pair[8].pair_clk", "u_pivot.g_pair[9].pair_clk",
     "u_pivot.q2_clk[0]", "u_pivot.q2_clk[1]", "u_pivot.q2_clk[2]", "u_pivot.q2_clk[3]",
     "u_pivot.g_coeff[1].coeff_clk", "u_pivot.g_coeff[2].coeff_clk",
-    "u_pivot.g_coeff[3].coeff_clk",
-    "g_lane[0].u_lane.rows_clk", "g_lane[1].u_lane.rows_clk"
+    "u_pivot.g_coeff[3].coeff_clk"
   };
 
   // Intended enable of each gate, rebuilt from the signals that drive it so
@@ -184,7 +183,7 @@ module pwc_power_gates_tb;
 
   // Intake unit and beat register
   assign gate_enable[8] = dut.intake_busy | dut.core_rst;
-  assign gate_enable[9] = s_axis_tvalid & s_axis_tready;
+  assign gate_enable[9] = s_axis_tvalid;
 
   // Output and skid registers
   assign gate_enable[10] = (!dut.u_outfifo.m_axis_tvalid | m_axis_tready)
@@ -205,11 +204,11 @@ module pwc_power_gates_tb;
     assign gate_enable[25 + column] = coeff_load && coeff_column == 2'(column);
   end
 
-  // Lane row registers
-  assign gate_enable[29] = dut.g_lane[0].u_lane.active1;
-  assign gate_enable[30] = dut.g_lane[1].u_lane.active1;
-
-  assign gate_use[GATES-1:8] = gate_enable[GATES-1:8];
+  // The beat register must load on every accepted beat, and may load on
+  // any valid one.
+  assign gate_use[8]          = gate_enable[8];
+  assign gate_use[9]          = s_axis_tvalid & s_axis_tready;
+  assign gate_use[GATES-1:10] = gate_enable[GATES-1:10];
 
   // --------------------------------------------------------------------------
   // Monitors
@@ -271,8 +270,6 @@ module pwc_power_gates_tb;
   always @(posedge dut.u_pivot.g_coeff[1].coeff_clk)     gate_edges[26]++;
   always @(posedge dut.u_pivot.g_coeff[2].coeff_clk)     gate_edges[27]++;
   always @(posedge dut.u_pivot.g_coeff[3].coeff_clk)     gate_edges[28]++;
-  always @(posedge dut.g_lane[0].u_lane.rows_clk)        gate_edges[29]++;
-  always @(posedge dut.g_lane[1].u_lane.rows_clk)        gate_edges[30]++;
 
   // Everything is sampled at the falling edge of clk, so cycle n holds the
   // rising edge just before it. An enable sampled here opens the gate for
