@@ -15,7 +15,10 @@ failing case and led to a change of the plan. R1 to R12 come from the first
 review. S1 to S5 come from a second review, which found its cases by reading
 the plan and the requirements and ran nothing. D1 to D3 were found later by
 the project's own checks, D4 to D7 by the first whole sign-off run, and D8
-to D11 by the review of r07 and the first closure invocation (r08).
+to D11 by the review of r07 and the first closure invocation (r08). P1 to P5
+come from a review of the power plan of release 1.1 (Emersonite-PWC
+Specification, Section 12), made from that plan and the requirements, which
+also read the kit's Liberty tables and, for a few cases, the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -272,6 +275,55 @@ to D11 by the review of r07 and the first closure invocation (r08).
      - Those stages read the constraints after global route or the SPEF, as
        the sign-off does. The ECO repairs setup up to 1 ps.
      - signoff slack (r09)
+
+   * - P1
+     - Each SRAM gate (ICGx1) drove its macro's 25 fF clock pin alone: 290
+       ps of slew at SS by the kit's tables, 235 ps in the placed block, over
+       the SRAM view's 227 ps limit and far over 60 ps at TT. The gate's delay
+       also scales apart from the buffers' between SS and FF.
+     - high
+     - A BUFx8 clock buffer beside each gate drives the pins (37 ps at SS
+       after the tree), and the chain to each SRAM is sized on the arrival at
+       the pins behind gate and buffer.
+     - signoff clocks and electrical; ``make check-clock``
+   * - P2
+     - A gate on the lane row registers, fed from the free clock, split the
+       clock paths of ``x`` and the rows, the loop's tightest setup paths
+       (+4.14 and +6.05 ps at r10), and took away their common-path credit,
+       about 10 ps of OCV at SS, for a saving of about 0.1 mW.
+     - medium
+     - The row registers stay on the engine clock without a gate of their
+       own.
+     - signoff slack; ``make paths``
+   * - P3
+     - The intake gates took ``accept``, which ends the ready logic and its
+       fan-out, behind the 425 ps input budget of ``s_axis_tvalid``, against
+       a gate clocked about 90 ps before the mean arrival: about -29 to +1 ps
+       estimated.
+     - medium
+     - Both intake gates take ``s_axis_tvalid`` directly, and the beat
+       register loads on every valid beat. Only beats marked by
+       ``write_en`` are used.
+     - signoff slack; sign-off bench; ``make check-power-gates``
+   * - P4
+     - The FIFO SRAM's data input held only +4.00 ps of hold at FF (r10),
+       with ``wclk`` 13.6 ps before the mean arrival. Moving the SRAM pins to
+       the mean could make it negative before repair.
+     - low
+     - The flow's hold repair at both corners covers the SRAM inputs, and
+       the result is judged on the routed block.
+     - signoff slack; ``make paths``
+   * - P5
+     - The plan still called the RTL frozen, named three gates and SRAM pins
+       hung straight on the tree, said both register file clocks were tied
+       to ``clk``, and said no logic takes gated SRAM read data, while the
+       lane input registers load it on every engine cycle.
+     - low
+     - The specification states release 1.1's RTL change and its reason,
+       and every section names the gates as built. The lane input registers
+       load the read data in every engine cycle, and only the stage of an
+       operation uses it.
+     - review of the documents
 
 2 Status
 ========

@@ -509,10 +509,10 @@ Emersonite-PWC Interface, Section 7.
 6.3 Clock gates
 ---------------
 
-Thirty-four ``pwc_icg`` instances wrap the kit's LVT clock gate
+Thirty-two ``pwc_icg`` instances wrap the kit's LVT clock gate
 (``ICGx1_ASAP7_75t_L``), with SE driven by ``scan_en``. Every gate takes the
 free-running ``clk``, so no clock passes two gates. Four unit gates clock
-whole units, eight SRAM gates clock one macro port each, and twenty-two bank
+whole units, eight SRAM gates clock one macro port each, and twenty bank
 gates clock one register bank each in place of its load enable. They are
 listed below with the terms of each enable.
 
@@ -524,7 +524,7 @@ Instance                                      Clocks                            
 ``u_select_icg``                              ``pwc_norm``, ``pwc_select``                an intake write, norm busy, select busy,
                                                                                           ``core_rst``
 ``u_outfifo_icg``                             ``pwc_outfifo``                             FIFO busy, a FIFO commit, ``core_rst``
-``u_intake_icg``                              ``pwc_intake``                              an accepted beat, ``write_en``, ``write_close``,
+``u_intake_icg``                              ``pwc_intake``                              ``s_axis_tvalid``, ``write_en``, ``write_close``,
                                                                                           ``frame_error``, a selection, a bank release,
                                                                                           ``core_rst``
 ``u_intake_ram0.u_icg``, ``u_intake_ram1``    intake SRAM ``clk``                         ``intake_ce`` of the bank (intake write or copy
@@ -537,8 +537,7 @@ Instance                                      Clocks                            
 ``u_pivot.g_q2[0..3].u_icg``                  Q2 entries of column 0, 1, 2, and Q2[2][2]  ``pivot_write`` of pair 8 (columns 0 to 2) or
                                                                                           pair 9 (column 2)
 ``u_pivot.g_coeff[1..3].u_icg``               projection coefficient of column k          ``coeff_load``, ``coeff_column`` = k
-``g_lane[l].u_lane.u_rows_icg``               the lane's Booth row registers and ``a2``   an operation in lane stage 1 (``active1``)
-``u_intake.u_beat_icg``                       ``write_addr``, ``write_data``              an accepted beat
+``u_intake.u_beat_icg``                       ``write_addr``, ``write_data``              ``s_axis_tvalid``
 ``u_outfifo.u_output_icg``                    ``m_axis_tdata``, ``m_axis_tuser``          output register load
 ``u_outfifo.u_skid_icg``                      skid data, last and user                    skid register load (``m_axis_tready`` low with
                                                                                           a word in flight)
@@ -558,7 +557,7 @@ A unit with no work has its gate closed, so that its flops see no edge of
 ``clk``, and register accesses open no gate. With ``scan_en`` at 1 every gate
 passes every edge of ``clk``. ``make check-gates`` shows this for the three
 gates of release 1.0, and ``make check-power-gates`` for the other
-thirty-one: each runs while its unit works, stops while the block is idle,
+twenty-nine: each runs while its unit works, stops while the block is idle,
 passes every edge in scan, and the intake gate passes every edge in core
 reset.
 
@@ -669,8 +668,9 @@ free branches are balanced together. Clock buffers and the ``pwc_icg``
 cells are LVT, because an RVT tree across the die comes to about 370 ps at SS.
 Leaf clusters hold at most 30 registers within 40 um, which keeps clock-pin
 slew under 60 ps at TT. The eight SRAM gates, which drive the
-SRAMs' clock pins, are taken off the net before the build and hung on the
-register tree afterwards, one buffer chain for each SRAM. The chain's feed
+SRAMs' clock pins through a buffer each, are taken off the net before the
+build and hung on the register tree afterwards, one buffer chain for each
+SRAM. The chain's feed
 and length are chosen so that the SRAM's clock pins, behind their gates,
 arrive at the mean register arrival. A buffer at the
 ``clk`` pin drives the wire to the root.
@@ -921,7 +921,7 @@ pivot column, per row pair      scaling pass write of the pair             64   
 Q2 entries, four groups         scaling pass write of rows 16 to 18        192    0.3%
 projection coefficients         dot pass end of the column                 108    0.6%
 lane row registers, per lane    an operation in lane stage 1               320    83.0%
-intake beat register            accepted beat                              72     75.9%
+intake beat register            accepted beat (valid beat)                 72     75.9% (83.3%)
 FIFO output register            word into ``m_axis_tdata``                 84     9.5%
 FIFO skid register              word held while ``m_axis_tready`` is low   85     0.0%
 norm running total              squared beat valid                         66     75.9%
@@ -930,8 +930,10 @@ sequencer PRG records           copy start, engine start                   144  
 ==============================  =========================================  =====  ======
 
 The engine gate is open in 93.6% of these cycles, the norm and selector gate
-in 76.5% and the FIFO gate in 10.7%. The intake, whose registers change only
-on an accepted beat or a one-cycle pulse, needs its clock in 76.4%.
+in 76.5% and the FIFO gate in 10.7%. The intake's registers change only on
+an accepted beat or a one-cycle pulse, and its gate, which takes the valid
+beat (Section 12.4), is open in 83.4%. The workload holds ``m_axis_tready``
+high, so the skid register never loads in it.
 
 12.3 Measures and expected savings
 ----------------------------------
@@ -950,22 +952,24 @@ working SRAM read clock gates               2 pins       3.3 (estimate)
 working SRAM write clock gates              2 pins       4.5 (estimate)
 FIFO SRAM read and write clock gates        2 pins       5.2 (estimate)
 pivot column, Q2 and coefficient gates      940 flops    about 1.0
-lane row register gates                     640 flops    about 0.1
 intake unit and beat register gates         158 flops    about 0.1
 FIFO output and skid register gates         169 flops    below 0.1
-total                                                    about 17.5
+total                                                    about 17.4
 ==========================================  ===========  ==================
 
 The SRAM savings are estimates, because they rest on the per-edge energy of
 the typical-only views. Each new gate costs its own clock power, about as
-much as two flops. The remaining enable-loaded banks are left on their unit
-clocks. The norm running total loads in 76% of cycles and its unit gate is
+much as two flops. The remaining banks are left on their unit clocks. The lane row registers
+load in 83% of cycles, so a gate would save about 0.1 mW, and it would split
+the clock paths of the loop's tightest setup paths (from ``x`` into the rows)
+and lose their common-path credit, about 10 ps of OCV at SS. They stay on
+the engine clock. The norm running total loads in 76% of cycles and its unit gate is
 already closed for the rest. The selector entries, the sequencer records and
 the crossing registers are gated by their unit clocks, are at most 164 bits
-each, and together hold under 0.3 mW of clock-pin power. The lane pipeline
-registers outside the row registers load in every engine cycle. The plan
-therefore expects about 33.6 mW on the workload, 34% below release 1.0,
-against the target of 40.9 mW (20%).
+each, and together hold under 0.3 mW of clock-pin power. The other lane
+pipeline registers load in every engine cycle. The plan therefore expects
+about 33.7 mW on the workload, 34% below release 1.0, against the target of
+40.9 mW (20%).
 
 12.4 Design
 -----------
@@ -982,9 +986,10 @@ so ``m_axis_tready`` stays off the gate's enable.
 
 While its clock is stopped, a macro's read data output holds the last word
 read, exactly as it does with its read enable low on a running clock, and
-its contents are unchanged. No logic takes the read data in such a cycle. The
-lanes take ``work_rdata`` only in the cycle after a read, through the
-operation that the read's slot passes down (``lane_op``). The copy takes
+its contents are unchanged. No logic uses the read data in such a cycle. The
+lane input registers load ``work_rdata`` on every engine cycle, but only the
+cycle after a read carries an operation (``lane_op``), and an idle stage's
+result is never written or summed into a pass. The copy takes
 ``intake_rdata`` only in the cycle after a copy read. The FIFO takes its read
 data only with ``inflight`` set, which is one cycle after an issue. Every
 read is inside its gate's enable, so the gate passes the clock edge of every
@@ -1000,25 +1005,25 @@ engine work, and the FIFO output and skid loads with FIFO work), so the bank
 loads on the same edges as before. The bank flops have no reset, and so
 their gates need not open in reset.
 
-The lane row registers had no load enable, and loaded on every engine cycle.
-Their gate opens only with an operation in lane stage 1. Between passes the
-rows hold, so the accumulators sum a repeated product in cycles that no pass
-reads, where before they summed one formed from whatever the idle read port
-held. Every pass starts its accumulation afresh (``first``), so the weights
-are unchanged, as the sign-off bench shows bit for bit.
-
 The intake has a unit gate like the three of release 1.0. Its registers
 change only on an accepted beat, while a one-cycle pulse (``write_en``,
 ``write_close``, ``frame_error``) is up, at a selection, or at a bank release.
-Its flops have a synchronous reset, so ``core_rst`` opens the gate.
+The gate takes ``s_axis_tvalid`` in place of the accepted beat, and the beat
+register's gate likewise, so that the port reaches each gate through one
+gate level, without the ready logic and its fan-out. The beat register then
+loads every valid beat, accepted or not, and only a beat marked by
+``write_en`` is written or summed. The intake's flops have a synchronous
+reset, so ``core_rst`` opens its unit gate.
 
 Every gate passes every edge of ``clk`` with ``scan_en`` at 1, so scan shift
 reaches every flop and every macro clock pin as before. Each gate's enable is
 timed against the gate's clock pin as a clock-gating check in both modes at
 every corner, and the sign-off's slack check includes these checks.
 
-Each macro gate is placed 2 um from the middle of its macro's clock pins, on
-the side that faces the logic. The buffer chain that brings the SRAM to the
-mean register arrival (Section 8) now drives the gates' clock pins, and its
-length is chosen so that the macro clock pins, behind the gates, arrive at
-the mean.
+Each macro gate is placed 3 um from the middle of its macro's clock pins, on
+the side that faces the logic, just clear of the 2 um halo. An ICGx1 alone
+would drive the pin's 25 fF with about 235 ps of slew at SS, over the SRAM
+view's limit of 227 ps, so a BUFx8 clock buffer beside the gate drives the
+pins. The buffer chain that brings the SRAM to the mean register arrival
+(Section 8) now drives the gates' clock pins, and its feed and length are
+chosen on the arrival at the macro's clock pins behind gate and buffer.

@@ -129,7 +129,7 @@ the design. They are make targets, listed below.
        1 (Section 3.1).
    * - ``check-power-gates``
      - ``tb/pwc_power_gates_tb.sv``, Verilator, RTL
-     - The 31 SRAM, unit and bank gates of release 1.1 give an edge in every
+     - The 29 SRAM, unit and bank gates of release 1.1 give an edge in every
        cycle that needs one and none beyond their enable, close when the
        block is idle, pass every edge with ``scan_en`` at 1, and the intake
        gate passes every edge in core reset (Section 3.2).

@@ -44,12 +44,16 @@ module pwc_duty (
   input logic [3:1] entry_shift,
   input logic       index_load,
   input logic       copy_start,
-  input logic       engine_start
+  input logic       engine_start,
+  input logic       beat_gate_en,
+
+  // Lane operations, one cycle ahead of lane stage 1
+  input logic [5:0] lane_op
 );
 
   localparam int PAIRS    = 10;
   localparam int PAIR_SUM = 34;
-  localparam int ITEMS    = 49;
+  localparam int ITEMS    = 52;
 
   string            names  [ITEMS];
   logic [ITEMS-1:0] events;
@@ -107,6 +111,9 @@ module pwc_duty (
     names[46] = "u_select.move_pending";
     names[47] = "u_seq.copy_start";
     names[48] = "u_seq.engine_start";
+    names[49] = "u_intake.u_beat_icg";
+    names[50] = "g_lane[0] operation";
+    names[51] = "g_lane[1] operation";
   end
 
   always_comb begin
@@ -157,6 +164,9 @@ module pwc_duty (
     events[46] = index_load;
     events[47] = copy_start;
     events[48] = engine_start;
+    events[49] = beat_gate_en;
+    events[50] = lane_op[2:0] != 3'd0;
+    events[51] = lane_op[5:3] != 3'd0;
   end
 
   initial begin
@@ -187,44 +197,6 @@ module pwc_duty (
       $display("DUTY %s %0d of %0d (%0.2f%%)", names[item], counts[item], total,
                total == 0 ? 0.0 : 100.0 * real'(counts[item]) / real'(total));
     end
-  end
-
-endmodule
-
-// ----------------------------------------------------------------------------
-// Lane row registers
-// ----------------------------------------------------------------------------
-
-module pwc_duty_lane #(
-  parameter int LANE = 0
-) (
-  input logic clk,
-  input logic rst,
-  input logic active
-);
-
-  longint count;
-  longint total;
-  bit     reset_seen;
-
-  initial begin
-    count      = 0;
-    total      = 0;
-    reset_seen = 1'b0;
-  end
-
-  always @(posedge clk) begin
-    if (rst === 1'b1) begin
-      reset_seen <= 1'b1;
-    end else if (reset_seen && rst === 1'b0) begin
-      total <= total + 1;
-      if (active === 1'b1) count <= count + 1;
-    end
-  end
-
-  final begin
-    $display("DUTY g_lane[%0d].u_lane.active1 %0d of %0d (%0.2f%%)", LANE, count, total,
-             total == 0 ? 0.0 : 100.0 * real'(count) / real'(total));
   end
 
 endmodule
@@ -263,13 +235,7 @@ bind pwc pwc_duty u_duty (
   .entry_shift         (u_select.shift),
   .index_load          (u_select.move_pending),
   .copy_start          (u_seq.copy_start),
-  .engine_start        (u_seq.engine_start)
-);
-
-bind pwc_lane pwc_duty_lane #(
-  .LANE (LANE)
-) u_duty (
-  .clk    (free_clk),
-  .rst    (rst),
-  .active (active1)
+  .engine_start        (u_seq.engine_start),
+  .beat_gate_en        (u_intake.u_beat_icg.en),
+  .lane_op             (lane_op)
 );
