@@ -31,10 +31,13 @@ macros included (run r01). The chip carries two instances, so the macro holds
 no chip-level logic.
 
 The RTL, the bit-exact reference model and the self-checking testbench are
-in place, and the RTL is frozen. The block has been routed and has had the
-whole sign-off, which passed in one ``make signoff`` from a clean checkout
-(r09), and again for release 1.0 (r10), whose layout is byte for byte that of
-r09. Each measured figure in this document names its run (r01 to r10,
+in place. The block has been routed and has had the whole sign-off, which
+passed in one ``make signoff`` from a clean checkout (r09), and again for
+release 1.0 (r10), whose layout is byte for byte that of r09. Release 1.1
+changes the RTL frozen for release 1.0, because the power report of r10 put
+31.3 of its 51.1 mW in the SRAM macros, whose clock pins ran on every cycle:
+it gates every SRAM port, the intake and the widest register banks, with the
+same outline, limits and constraints (Section 12). Each measured figure in this document names its run (r01 to r10,
 recorded in ``runs/``). Figures marked planned have
 not been measured yet, and figures that rest on the typical-only SRAM models
 are estimates. Ports, registers and their timing are specified in
