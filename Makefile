@@ -395,7 +395,7 @@ check-util:
 	@mkdir -p $(CHECKS)
 	CHECK_DB=$(OUT)/3_floorplan.odb FLOORPLAN_DB=$(OUT)/3_floorplan.odb \
 	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS)/check_util.log \
-	  | grep -E '^FAIL|^PASS  (utilization|outline):|^check_floorplan:'
+	  | grep -E '^FAIL|^OPEN|^PASS  (utilization|outline):|^check_floorplan:'
 
 # Vt mix of the newest database
 VT_CHECK_DB    := $(firstword $(wildcard $(OUT)/final.odb $(OUT)/10_eco.odb $(OUT)/9_route.odb $(OUT)/8_cts.odb \

@@ -8,10 +8,33 @@
 #     openroad -no_init -exit scripts/check_floorplan.tcl
 
 set failures 0
+set open_items {}
+
+# Open items of this check stand in tb/pending under the key
+# check-util/ITEM. Such an item is still run and printed, and fails the
+# check only if it passes, because its row must then be removed.
+set pending {}
+if {[file exists tb/pending]} {
+  set channel [open tb/pending]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^check-util/(\S+)\s+(.*)$} $line -> item reason]} {
+      dict set pending $item $reason
+    }
+  }
+  close $channel
+}
 
 proc result {ok item detail} {
-  global failures
-  if {$ok} {
+  global failures open_items pending
+  if {[dict exists $pending $item]} {
+    lappend open_items $item
+    if {$ok} {
+      puts "FAIL  $item: $detail, but tb/pending still lists it as open"
+      incr failures
+    } else {
+      puts "OPEN  $item: $detail (pending: [dict get $pending $item])"
+    }
+  } elseif {$ok} {
     puts "PASS  $item: $detail"
   } else {
     puts "FAIL  $item: $detail"
@@ -20,10 +43,20 @@ proc result {ok item detail} {
 }
 
 proc finish {} {
-  global failures
+  global failures open_items pending
+  foreach item [dict keys $pending] {
+    if {$item ni $open_items} {
+      puts "FAIL  pending: tb/pending lists check-util/$item, which this check does not have"
+      incr failures
+    }
+  }
   if {$failures} {
     puts "check_floorplan: $failures item(s) failed"
     exit 1
+  }
+  if {[llength $open_items]} {
+    puts "check_floorplan: all items passed but [llength $open_items] open on the pending list: $open_items"
+    exit 0
   }
   puts "check_floorplan: all items passed"
   exit 0
