@@ -154,7 +154,14 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Hold is repaired only where it fails. Repair up to the stages' hold
+# margin put 77 buffers beside routed cells to mend two slew misses, and
+# one of them took the last access point of a flop's pin (DRT-1231).
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$hold_slack < 0} {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+}
 
 # Cells that kept their master and place are locked, so that the legalizer
 # moves only the new and the resized ones.
