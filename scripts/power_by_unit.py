@@ -62,8 +62,10 @@ class InputError(Exception):
 # ----------------------------------------------------------------------------
 
 def unit_of(name):
-    # First path element, with its index (g_lane[0]), or None for a flat name
-    match = re.match(r"([^.\[]+(?:\[[^\]]*\])*)\.", name)
+    # First path element, with its index (g_lane[0]), or None for a flat name.
+    # RTL instances start with u_ or g_. Tree buffers are named after the net
+    # they drive (clkbuf_0_u_pivot.g_pair[3].pair_clk), so they count as flat.
+    match = re.match(r"((?:u|g)_[^.\[]*(?:\[[^\]]*\])*)\.", name)
     return match.group(1) if match else None
 
 
