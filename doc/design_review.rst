@@ -329,38 +329,54 @@ also read the kit's Liberty tables and, for a few cases, the RTL.
 ========
 
 All fixes are part of Emersonite-PWC Specification and Emersonite-PWC
-Interface. The testbench passes all twelve runs under the sign-off command,
-with 99.52% of lines and 99.02% of branches covered, and the mutant runs catch
-27 of 30 mutants and 19 of 20 control mutants (r09). The state of each
-covering check is given below. Release 1.0 (r10) repeated every one of these
-results on the same layout.
+Interface. On the RTL of release 1.1 the testbench passes all twelve runs
+under the sign-off command, with 99.52% of lines and 98.96% of branches
+covered, and the mutant runs catch 27 of 30 mutants and 19 of 20 control
+mutants (r12). The state of each covering check on release 1.1 is given
+below, with the run that shows it.
 
 ========  =====================================  ========================================
 Finding   Check                                  Status
 ========  =====================================  ========================================
 R1        loop assertion in ``pwc_seq``          active in all twelve bench runs, never
-                                                 failed (r09)
-R2 to R8  bench runs in the table above          pass (r09)
-S1 to S5  bench runs in the table above          pass (r09)
-S5        static timing of the reset tree        met in the whole sign-off (r09)
-R11       floorplan check in CI                  passes (r09)
-R11       global-route overflow                  none (r09)
-R12       ``FIGURE cycles_per_prg``, cell count  313 cycles, 45,090 cells (r09)
+                                                 failed (r12)
+R2 to R8  bench runs in the table above          pass (r12)
+S1 to S5  bench runs in the table above          pass (r12)
+S5        static timing of the reset tree        met in the whole sign-off (r12)
+R11       floorplan check in CI                  SRAM placement passes, utilization
+                                                 52.50% open (r12)
+R11       global-route overflow                  none (r12)
+R12       ``FIGURE cycles_per_prg``, cell count  313 cycles, 42,587 cells (r12)
 R9, R10   clock tree report at SS and FF         met on the extracted layout: SS
-                                                 321.5 ps and 33.8 ps, FF 215.7 ps
-                                                 and 33.8 ps (r09)
-D1        ``make check-x``                       pass (r09)
-D2        gatesim, mutants reference run         pass (r09)
-D3        structure, gatesim, parasitics         pass (r06, r07, r09)
-D4        signoff electrical                     pass (r09)
-D5        signoff drc and ir                     drc passes, IR drop 2.11% (r09)
-D6        signoff clocks                         37.9 ps at TT, pass (r09)
-D7        signoff rtl                            pass (r09)
-D8        signoff ir, grid stage check           2.11% VDD, 1.79% VSS, check passes
-                                                 (r09); seen to fail on pairs too
+                                                 316.8 ps and 47.9 ps, FF 207.1 ps
+                                                 and 36.0 ps (r12)
+D1        ``make check-x``                       pass (r12)
+D2        gatesim, mutants reference run         pass (r12)
+D3        structure, gatesim, parasitics         pass (r06, r07, r12)
+D4        signoff electrical                     pass (r12)
+D5        signoff drc and ir                     drc passes, IR drop 0.98% (r12)
+D6        signoff clocks                         56.9 ps at TT against 60 ps, pass
+                                                 (r12)
+D7        signoff rtl                            pass (r12)
+D8        signoff ir, grid stage check           0.98% VDD, 0.90% VSS, check passes
+                                                 (r12); seen to fail on pairs too
                                                  wide for the FIFO SRAM
-D9        ECO stage log                          nothing to repair, 0 nets routed
-                                                 (r08, r09)
-D10       ``make paths``, ``make check-clock``   excerpts in r09_paths.txt (r09)
-D11       signoff slack                          +2.48 ps at SS in func (r09)
+D9        ECO stage log                          nothing to repair in shift, 2 slew
+                                                 buffers in func, 4 nets and 668
+                                                 neighbours routed again (r12)
+D10       ``make paths``, ``make check-clock``   excerpts in r09_paths.txt (r09) and
+                                                 r10_paths.txt (r10), worst setup and
+                                                 hold paths reported (r12)
+D11       signoff slack                          +0.56 ps at SS in func (r12)
+P1        signoff clocks and electrical,         pass (r12), SRAM clock-pin slew 37 ps
+          ``make check-clock``                   at SS after the tree (r11, the
+                                                 layout that r12 repeats)
+P2        signoff slack, ``make paths``          row registers on the engine clock,
+                                                 +0.56 ps at SS in func (r12)
+P3        signoff slack, sign-off bench,         slack and bench pass, POWER GATES
+          ``make check-power-gates``             PASS (r12)
+P4        signoff slack, ``make paths``          hold +5.16 ps at FF, the worst hold
+                                                 path no longer at the FIFO SRAM (r12)
+P5        review of the documents                documents brought to release 1.1
+                                                 (r12)
 ========  =====================================  ========================================

@@ -12,19 +12,23 @@ Emersonite-PWC Integration
 
 Emersonite-PWC is a flat ASAP7 hard macro, level name ``pwc``. The die is
 157.086 x 104.760 um with a core of 154.926 x 102.600 um, fixed at RTL freeze
-(run r07, Emersonite-PWC Specification, Section 11.1). The chip carries two
-instances, and each serves two 100 MHz carriers. The instances share no
-logic. Each has its own clock and reset pins, AHB-Lite select and interrupt.
-The block is signed off: one ``make signoff`` from a clean checkout rebuilt
-it from synthesis to these views and passed the whole sign-off and the
-project's own checks (r10, release 1.0). What the sign-off could not judge is listed in
-the README.
+(run r07, Emersonite-PWC Specification, Section 11.1) and kept for release
+1.1. The chip carries two instances, and each serves two 100 MHz carriers.
+The instances share no logic. Each has its own clock and reset pins,
+AHB-Lite select and interrupt. The block is signed off as release 1.1, which
+puts every SRAM clock pin, the intake and twenty register banks behind clock
+gates of their own. One ``make signoff`` from a clean checkout rebuilt it
+from synthesis to these views and passed the whole sign-off and the
+project's own checks (r12). The floorplan check holds one open item, a
+utilization of 52.50% against the 54% at which the outline was sized
+(Emersonite-PWC Specification, Section 12.5). What the sign-off could not
+judge is listed in the README.
 
 2 Views
 =======
 
 ``make views`` builds the views below into ``build/pwc/views/`` from the
-final database of the flow (run r10).
+final database of the flow (run r12).
 
 =================  =============================  =============================
 View               Content                        Made by
@@ -73,90 +77,101 @@ the model writer sees the block, without derates, clock uncertainty or input
 slew. Setup and hold are those of the worst path from the port with a zero
 input delay at the rising clock edge. The clock-to-output is the arrival at
 the port, and the model is read at the total load on the block's output
-driver, which is the 5 fF port load of the constraints and the wire (5.30 fF
-at ``m_axis_tvalid``, 5.40 fF at ``hrdata[0]``). An arc fails if model and
-block differ by more than 2 ps. The result on the r10 build is given below in
+driver, which is the 5 fF port load of the constraints and the wire (5.28 fF
+at ``m_axis_tvalid``, 6.10 fF at ``hrdata[0]``). An arc fails if model and
+block differ by more than 2 ps. The result on the r12 build is given below in
 ps, for a rising and a falling edge at the port.
 
 =============================  ====  ========  ========  ========  ========
 Arc                            Port  SS model  SS block  FF model  FF block
 =============================  ====  ========  ========  ========  ========
-``clk`` to ``m_axis_tvalid``   rise  557.06    557.29    312.28    312.52
-``clk`` to ``m_axis_tvalid``   fall  550.81    551.02    311.85    312.06
-``hclk`` to ``hrdata[0]``      rise  569.24    569.58    284.28    284.61
-``hclk`` to ``hrdata[0]``      fall  554.46    554.75    270.17    270.46
-``s_axis_tvalid`` setup        rise  96.72     96.72     13.50     13.50
-``s_axis_tvalid`` setup        fall  63.92     63.92     2.57      2.57
-``s_axis_tvalid`` hold         rise  180.18    180.18    125.02    125.02
-``s_axis_tvalid`` hold         fall  188.47    188.47    129.27    129.27
-``hsel`` setup                 rise  60.80     60.80     21.36     21.36
-``hsel`` setup                 fall  35.23     35.23     6.44      6.44
-``hsel`` hold                  rise  20.03     20.03     18.05     18.05
-``hsel`` hold                  fall  22.41     22.41     20.56     20.56
+``clk`` to ``m_axis_tvalid``   rise  531.64    531.85    295.42    295.65
+``clk`` to ``m_axis_tvalid``   fall  523.34    523.54    295.39    295.59
+``hclk`` to ``hrdata[0]``      rise  593.48    593.88    295.53    295.94
+``hclk`` to ``hrdata[0]``      fall  585.82    586.19    287.77    288.13
+``s_axis_tvalid`` setup        rise  91.38     91.38     13.17     13.17
+``s_axis_tvalid`` setup        fall  66.08     66.08     14.11     14.11
+``s_axis_tvalid`` hold         rise  150.39    150.39    111.84    111.84
+``s_axis_tvalid`` hold         fall  174.47    174.47    119.76    119.76
+``hsel`` setup                 rise  104.10    104.10    41.32     41.32
+``hsel`` setup                 fall  86.08     86.08     30.88     30.88
+``hsel`` hold                  rise  -26.19    -26.19    -5.26     -5.26
+``hsel`` hold                  fall  -1.06     -1.06     9.17      9.17
 =============================  ====  ========  ========  ========  ========
 
-The clock-to-output agrees within 0.34 ps and setup and hold within 0.01 ps
+The clock-to-output agrees within 0.41 ps and setup and hold within 0.01 ps
 at both corners. The other items of the check passed as well. Both models
 have all 263 ports of the netlist's top with their directions, the FF model
-is faster than the SS model by at least 122.5 ps in every entry of the 260
+is faster than the SS model by at least 129.9 ps in every entry of the 260
 clock-to-output tables, and ``pwc.lef`` has the die size of the database
 (157.086 x 104.760 um) and all 265 of its ports. No port arc of either model
-passes through an SRAM. The outputs are driven from flops, and the one input
-path into an SRAM, from ``m_axis_tready`` to the read enable of the FIFO
-SRAM, is not the worst of its port at either corner (from a separate timing
-run on the database of r09, whose layout r10 repeats byte for byte).
+passes through an SRAM. The outputs are driven from flops. On the database of
+r09 a separate timing run found that the one input path into an SRAM, from
+``m_axis_tready`` to the read enable of the FIFO SRAM, is not the worst of
+its port at either corner. That run has not been repeated on the layout of
+r12.
 
 2.2 Vt mix and clock tree
 -------------------------
 
 The Vt mix and the clock tree of the routed block are summarized below (run
-r10, ``make check-vt`` and ``make check-clock``). The clock figures are from
+r12, ``make check-vt`` and ``make check-clock``). The clock figures are from
 the extracted layout without derates. The clock check also counts the buffer
 levels.
 
 ==========================  =================================================
 Figure                      Value
 ==========================  =================================================
-Standard cells              47,645 without taps and fill: 46,112 RVT (96.8%),
-                            1,533 LVT (3.2%), no SLVT
-Clock tree                  234 LVT buffers and inverters from the ``clk``
-                            pin, no RVT or SLVT in the tree, three clock
-                            gates, leaf clusters of 30 registers
+Standard cells              46,964 without taps and fill: 45,314 RVT (96.5%),
+                            1,650 LVT (3.5%), no SLVT
+Clock tree                  363 LVT buffers and inverters from the ``clk``
+                            pin, no RVT or SLVT in the tree, 32 clock gates,
+                            at most 30 loads on a net
 Levels                      8 to 13 buffers and inverters from the ``clk``
                             pin to the 4,713 register clock pins, through at
-                            most one clock gate, and 9 or 12 to the SRAM
-                            clock pins
-Insertion delay at SS       287.8 to 321.5 ps at the registers, mean 305.4
-                            ps over all sinks, skew 33.8 ps
-Insertion delay at FF       183.2 to 215.7 ps at the registers, mean 197.8
-                            ps over all sinks, skew 32.5 ps (33.8 ps with the
-                            SRAM clock pins, an estimate)
-Clock-pin slew at TT        37.9 ps at most
-Port registers at SS        intake +5.1 to +13.2 ps, weights -17.6 to -5.5 ps
-                            from the mean arrival
+                            most one clock gate, and 9 buffer levels and one
+                            clock gate to each SRAM clock pin
+Insertion delay at SS       268.9 to 316.8 ps at the registers, mean 297.6
+                            ps over all 4,721 sinks, skew 47.9 ps
+Insertion delay at FF       171.1 to 207.1 ps at the registers, mean 190.6
+                            ps over all sinks, skew 36.0 ps
+Clock-pin slew at TT        56.9 ps at most (limit 60 ps), at
+                            ``u_pivot.g_pair[4].stored[0]`` (sign-off)
+Port registers at SS        intake -26.9 to +10.4 ps, weights -8.2 to +4.6
+                            ps from the mean arrival
 ==========================  =================================================
 
-The SRAM clock pins are on the register tree, with the arrivals below (run
-r10). They are estimates, because the load of each SRAM clock pin comes from
-the macro's typical view.
+The sign-off measures the port registers on its own parasitics and puts all
+of them within 25.3 ps of its mean clock arrival at SS (limit 47.2 ps, r12).
+
+Each SRAM clock pin is driven by a BUFx8 clock buffer behind the pin's own
+clock gate, and the gate hangs on the register tree at the end of a buffer
+chain that brings the pin to the mean register arrival. The arrivals are
+given below (run r12). They are estimates, because the load of each SRAM
+clock pin comes from the macro's typical view. Every pin lies inside the
+span of the register arrivals at both corners, so the skew over all sinks is
+that of the registers.
 
 ==============================  ======  ================  ================
 Pin                             Levels  Arrival at SS     Arrival at FF
 ==============================  ======  ================  ================
-``u_intake_ram0.u_macro/clk``   12      300.6 ps          184.8 ps
-``u_intake_ram1.u_macro/clk``   12      303.6 ps          184.1 ps
-``u_wfifo_ram.u_macro/wclk``    9       294.2 ps          184.3 ps
-``u_wfifo_ram.u_macro/rclk``    9       294.8 ps          184.9 ps
-``u_work_ram0.u_macro/wclk``    9       289.8 ps          181.9 ps
-``u_work_ram0.u_macro/rclk``    9       290.7 ps          182.8 ps
-``u_work_ram1.u_macro/wclk``    9       315.6 ps          196.9 ps
-``u_work_ram1.u_macro/rclk``    9       316.5 ps          197.7 ps
+``u_intake_ram0.u_macro/clk``   9       298.5 ps          186.8 ps
+``u_intake_ram1.u_macro/clk``   9       296.6 ps          183.8 ps
+``u_wfifo_ram.u_macro/wclk``    9       297.6 ps          185.1 ps
+``u_wfifo_ram.u_macro/rclk``    9       298.4 ps          185.5 ps
+``u_work_ram0.u_macro/wclk``    9       297.7 ps          184.6 ps
+``u_work_ram0.u_macro/rclk``    9       297.5 ps          184.5 ps
+``u_work_ram1.u_macro/wclk``    9       298.9 ps          184.5 ps
+``u_work_ram1.u_macro/rclk``    9       300.6 ps          185.4 ps
 ==============================  ======  ================  ================
 
-Timing at the SRAM pins rests on their typical views, which the sign-off
-derates by 10%. Figures that depend on it are estimates, among them the SRAM
-read data paths and the block's worst hold slack, +4.00 ps at FF, which ends
-at the write data of the FIFO SRAM (r10, sign-off).
+The pins arrive -1.0 to +3.0 ps from the mean at SS and -6.9 to -3.8 ps from
+it at FF. Timing at the SRAM pins rests on their typical views, which the
+sign-off derates by 10%, so the SRAM read data paths are estimates. The
+block's worst hold slack no longer ends at an SRAM. It is +5.16 ps at FF in
+the ``shift`` mode (+5.81 ps in ``func``), on a scan path from
+``u_pivot.g_pair[6].stored[4]`` into ``u_seq.copy_data2[21]`` (r12,
+sign-off).
 
 3 Pins
 ======
@@ -192,9 +207,9 @@ The chip must deliver the clocks and resets below.
 Pin            Requirement
 =============  ================================================================
 ``clk``        1.06 GHz (943 ps) from the clock spine at the southwest corner,
-               100 MHz in scan shift. The block's own tree adds 288 to
-               322 ps of insertion delay at SS and 183 to 216 ps at FF
-               to its registers (r10), which its Liberty models
+               100 MHz in scan shift. The block's own tree adds 269 to
+               317 ps of insertion delay at SS and 171 to 207 ps at FF
+               to its registers (r12), which its Liberty models
                include.
 ``hclk``       400 MHz from the AHB-Lite fabric. It needs no phase relation to
                ``clk``.
@@ -223,13 +238,15 @@ integration must add it on top when it checks the chip. The limit is shared
 out between the levels by chip integration, which owns the split. The
 block's power includes a budget of 1.8 mW for each of its two 256x64 SRAM
 macros and 1.4 mW for each of its three 128x64 macros on top of their typical
-Liberty power. On the sign-off workload the block draws an estimated 51.1 mW
-at TT, of which 31.3 mW is in the SRAMs, and its estimated worst static drop
-is 2.11% on VDD and 1.79% on VSS at the FIFO SRAM (r10). Both are estimates,
-because the SRAM power comes from the typical views and the budget. The M9 supply pins are nine VDD/VSS
-strap pairs, VDD to the west of each pair, one pair over each SRAM column and
-no two pairs more than 21.6 um apart (Emersonite-PWC Specification,
-Section 9).
+Liberty power. On the sign-off workload the block draws an estimated 33.5 mW
+at TT, of which 15.0 mW is in the SRAMs with their 7.8 mW of budget (r12).
+Release 1.0 drew 51.1 mW on the same workload (r10). At the workload's power
+the estimated worst static drop is 0.98% on VDD and 0.90% on VSS (6.85 mV
+and 6.31 mV), both at the clock buffer ``clkbuf_leaf_80_engine_clk`` near
+(73.5, 20.8) um (r12). Both are estimates, because the SRAM power comes from
+the typical views and the budget. The M9 supply pins are nine VDD/VSS strap
+pairs, VDD to the west of each pair, one pair over each SRAM column and no
+two pairs more than 21.6 um apart (Emersonite-PWC Specification, Section 9).
 
 6 Test
 ======
@@ -240,7 +257,7 @@ from ``clk`` and bypasses the core reset synchronizer. ``scan_en`` is 0 in
 functional operation and enables shifting in test. The block has eight scan
 chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, balanced within 10%, which
 shift at 100 MHz on ``clk``. In the final netlist the chains hold 610 to 611
-flops each (r10). Every scan flop inverts the data shifted through it, so a
+flops each (r12). Every scan flop inverts the data shifted through it, so a
 chain of odd length delivers its pattern inverted, and the chip's test
 program must allow for each chain's parity. Chains 3 and 7 hold 611 flops and
 deliver their pattern inverted, and the other six hold 610 and deliver it

@@ -37,8 +37,10 @@ release 1.0 (r10), whose layout is byte for byte that of r09. Release 1.1
 changes the RTL frozen for release 1.0, because the power report of r10 put
 31.3 of its 51.1 mW in the SRAM macros, whose clock pins ran on every cycle:
 it gates every SRAM port, the intake and the widest register banks, with the
-same outline, limits and constraints (Section 12). Each measured figure in this document names its run (r01 to r10,
-recorded in ``runs/``). Figures marked planned have
+same outline, limits and constraints (Section 12). Release 1.1 passed the
+whole sign-off in one ``make signoff`` from a clean checkout (r12). Each
+measured figure in this document names its run (r01 to r12, recorded in
+``runs/``). Figures marked planned have
 not been measured yet, and figures that rest on the typical-only SRAM models
 are estimates. Ports, registers and their timing are specified in
 Emersonite-PWC Interface.
@@ -679,20 +681,26 @@ arrive at the mean register arrival. A buffer at the
 ``clk`` pin drives the wire to the root.
 
 Insertion delay must be at most 350 ps and skew at most 80 ps at both SS and
-FF, over every sink. The routed block meets both, as given below (r09, own
-check on the extracted layout without derates). The tree has 234 buffers and
-inverters, all LVT, and three clock gates.
+FF, over every sink. The routed block of release 1.1 meets both, as given
+below (r12, own check on the extracted layout without derates). The tree has
+363 buffers and inverters, all LVT, and 32 clock gates, and no net drives
+more than 30 loads.
 
 ======  ==========================  ==========
 Corner  Insertion delay (ps)        Skew (ps)
 ======  ==========================  ==========
-SS      287.8 to 321.5              33.8
-FF      181.9 to 215.7              33.8
+SS      268.9 to 316.8              47.9
+FF      171.1 to 207.1              36.0
 ======  ==========================  ==========
 
-The port registers lie +5.1 to +13.2 ps (intake) and -17.6 to -5.5 ps
-(weights) from the mean arrival at SS. Timing figures of earlier sections
-that name r02 were taken with ideal clocks.
+The eight SRAM clock pins arrive -1.0 to +3.0 ps from the mean arrival at SS
+and -6.9 to -3.8 ps from it at FF, inside the span of the registers (r12,
+estimates, because each pin's load comes from the typical view). The port
+registers lie -26.9 to +10.4 ps (intake) and -8.2 to +4.6 ps (weights) from
+the mean arrival at SS. The sign-off, which times the tree on its own
+parasitics, finds every port register within 25.3 ps of its mean arrival at
+SS (limit 47.2 ps, r12). Timing figures of earlier sections that name r02
+were taken with ideal clocks.
 
 9 Power grid and threshold voltage
 ==================================
@@ -708,22 +716,26 @@ pair over the middle of each SRAM column, and adds pairs so that no two
 pairs, and no die edge and its nearest pair, lie more than 21.6 um apart:
 nine pairs, at x = 9.44, 21.81, 34.17, 50.39, 66.60, 87.91, 109.21, 130.51
 and 151.82 um. It stops if a rail misses an SRAM or an edge. Static IR drop
-must be at most 3% on each rail (Section 11.4). The whole sign-off found
-2.11% on VDD and 1.79% on VSS, both at the FIFO SRAM (r09).
+must be at most 3% on each rail (Section 11.4). The whole sign-off of
+release 1.1 found 0.98% on VDD and 0.90% on VSS (6.85 mV and 6.31 mV), both
+at the clock buffer ``clkbuf_leaf_80_engine_clk`` near (73.5, 20.8) um, at
+the power of the workload (r12). The drop is an estimate, because that power
+rests in part on the typical-only SRAM views. Release 1.0 found 2.11% and
+1.79% at the FIFO SRAM (r10).
 
 Flops are RVT. Logic is mapped to RVT and LVT, and SLVT is used only where the
 fixed loop needs it. The final netlist must hold at least 35% RVT and at most 25% SLVT by standard-cell
 count, not counting tap, fill and decap cells. The SLVT cap and the loop
 compete, so the Vt count is taken on each placed netlist. The count of the
-final netlist is given below (r09).
+final netlist of release 1.1 is given below (r12).
 
 ==========  =======  ======
 Vt          Cells    Share
 ==========  =======  ======
-RVT         46,112   96.8%
-LVT         1,533    3.2%
+RVT         45,314   96.5%
+LVT         1,650    3.5%
 SLVT        0        0.0%
-total       47,645
+total       46,964
 ==========  =======  ======
 
 No SLVT was needed. The LVT cells are the clock tree and the cells that
@@ -735,18 +747,18 @@ setup repair moved to LVT.
 The block has full scan. Every flop except the two in ``pwc_rst_sync`` is a
 scan flop on one of eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``),
 stitched in placement order and balanced within 10%. In the final netlist
-the 4,882 scan flops form six chains of 610 flops and two of 611, and no chain
-ends on the first stage of a crossing (r09). The kit's scan flop (SDFH) has only a QN
-output, so every flop inverts the data shifted through it. A chain of odd
-length delivers its pattern inverted, and test patterns must allow for each
-chain's parity.
+the 4,882 scan flops form six chains of 610 flops and two of 611, and no
+chain ends on the first stage of a crossing (r09, and again r12). The kit's
+scan flop (SDFH) has only a QN output, so every flop inverts the data
+shifted through it. A chain of odd length delivers its pattern inverted, and
+test patterns must allow for each chain's parity.
 
 The chains shift at 100 MHz on ``clk`` with both ``test_mode`` and
 ``scan_en`` at 1. ``test_mode`` clocks the fabric domain from ``clk`` and
 bypasses the core reset synchronizer, so one clock pin shifts all flops.
 ``make check-scan`` shifts a pattern through each chain of the final netlist
 in these conditions and checks it at ``scan_out``. All eight chains pass
-(r09).
+(r09 and r12).
 
 11 Sizes and margins
 ====================
@@ -889,7 +901,7 @@ Unit                SRAM    sequential  combinational  clock   total
 ``u_intake``        .       0.27        0.11           0.03    0.41
 ``u_select``        .       0.20        0.03           0.01    0.24
 ``u_outfifo``       .       0.05        0.01           0.02    0.08
-other logic         .       0.15        0.02           0.08    0.25
+other logic         .       0.16        0.02           0.04    0.22
 ``u_intake_ram0``   2.99    .           0.11           0.02    3.12
 ``u_intake_ram1``   2.98    .           0.00           0.02    3.01
 ``u_work_ram0``     5.84    .           0.11           0.04    5.99
@@ -1030,3 +1042,75 @@ view's limit of 227 ps, so a BUFx8 clock buffer beside the gate drives the
 pins. The buffer chain that brings the SRAM to the mean register arrival
 (Section 8) now drives the gates' clock pins, and its feed and length are
 chosen on the arrival at the macro's clock pins behind gate and buffer.
+
+12.5 Result
+-----------
+
+The sign-off of release 1.1 (r12) gave 33.49 mW at TT on the workload,
+17.64 mW (34.5%) below the 51.13 mW of release 1.0 (r10) and below the
+target of 40.9 mW. The groups of the sign-off compare as follows.
+
+======================  =====  =====  ======  =======================================
+Group                   r10    r12    change  Note
+======================  =====  =====  ======  =======================================
+SRAM macros             31.29  14.97  -16.32  r12: 7.17 from the pins of the SRAM
+                                              views, 7.80 from the macro budget
+combinational           9.38   9.47   +0.09
+sequential              6.87   5.95   -0.92
+clock network           3.59   3.11   -0.48   r12: tree buffers and 32 clock gates
+total                   51.13  33.49  -17.64  of which 0.65 mW is leakage in both
+======================  =====  =====  ======  =======================================
+
+The power by unit of r12 is given below with the total of each unit in r10,
+both from ``make power-units`` on the sign-off's instance tables. Units are
+counted as in Section 12.1, and other logic now holds the four unit gates.
+The SRAM and bank gates sit inside the SRAM wrappers and units, and are
+counted with them.
+
+==================  =====  ==========  =============  =====  =====  =====  ======
+Unit                SRAM   sequential  combinational  clock  r12    r10    change
+==================  =====  ==========  =============  =====  =====  =====  ======
+``g_lane[0]``       .      1.57        3.43           0.30   5.30   5.27   +0.03
+``g_lane[1]``       .      1.60        3.34           0.26   5.19   5.10   +0.09
+``u_pivot``         .      0.34        0.35           0.12   0.81   1.65   -0.84
+``u_norm``          .      0.50        0.97           0.12   1.59   1.59   +0.01
+``u_isqrt``         .      0.62        0.81           0.10   1.53   1.54   -0.02
+``u_seq``           .      0.71        0.04           0.22   0.97   0.86   +0.10
+``u_intake``        .      0.24        0.11           0.20   0.56   0.41   +0.15
+``u_select``        .      0.20        0.03           0.01   0.24   0.24   0.00
+``u_outfifo``       .      0.03        0.01           0.03   0.07   0.08   -0.02
+other logic         .      0.16        0.02           0.08   0.25   0.22   +0.03
+``u_intake_ram0``   1.35   .           0.11           0.02   1.48   3.12   -1.64
+``u_intake_ram1``   1.34   .           0.01           0.02   1.37   3.01   -1.64
+``u_work_ram0``     1.90   .           0.11           0.02   2.03   5.99   -3.95
+``u_work_ram1``     1.90   .           0.07           0.03   2.00   5.95   -3.95
+``u_wfifo_ram``     0.67   .           0.06           0.01   0.74   5.92   -5.18
+clock tree          .      .           .              1.57   1.57   2.38   -0.81
+macro budget        7.80   .           .              .      7.80   7.80   0.00
+total               14.97  5.95        9.47           3.11   33.49  51.13  -17.64
+==================  =====  ==========  =============  =====  =====  =====  ======
+
+The SRAM views' share fell from 23.49 to 7.17 mW, a saving of 16.32 mW
+against the 16.3 mW that Section 12.3 expects of the eight SRAM gates. The
+FIFO SRAM, whose pins now run in about a tenth of the cycles, saved the
+most. The rest of the block saved 1.32 mW against about 1.1 mW expected of
+the bank and intake gates. ``u_pivot`` and the clock tree that several units
+share fell by 1.65 mW between them, while ``u_intake`` and ``u_seq`` gained
+0.25 mW, nearly all of it in the clock buffers counted with them. In all,
+the block draws 33.49 mW against the 33.7 mW that the plan expects. The SRAM
+figures are estimates, because they rest on the per-edge energy of the
+typical-only views, and 7.8 mW of the SRAM group is the macro budget that
+the sign-off adds as a constant.
+
+Two other figures moved with the gates. The clock-pin slew at TT rose from
+37.9 ps (r10) to 56.9 ps (r12) against the limit of 60 ps, and the worst pin
+is ``u_pivot.g_pair[4].stored[0]``, one of the pivot pair registers. The
+outline keeps its release 1.0 size, while the gates took the load-enable
+muxes of the twenty banks out of the netlist, so the utilization at the
+floorplan is 52.50% against the 54% at which the outline was sized (Section
+11.1)::
+
+   (6,098.5 + 2,247.2) um2 / 15,895 um2 = 52.50%
+
+The floorplan check lists this utilization as an open item, outside its
+target of 54 +/- 1%.

@@ -357,9 +357,9 @@ imaginary half at each of the 212 loads of ``q2_last`` in those runs.
 5 Status
 ========
 
-The runs behind Sections 3 and 4 are listed below. All were made on the
-frozen RTL with Verilator 5.046, each patch applied to a copy of ``rtl/``,
-and each damaged view in a copy of the views.
+The runs behind Sections 3 and 4 were made with Verilator 5.046, each patch
+applied to a copy of ``rtl/`` and each damaged view in a copy of the views.
+The runs of release 1.0, made on its frozen RTL, are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -427,6 +427,60 @@ and each damaged view in a copy of the views.
      - Pass. Lines 99.52%, branches 99.02%, mutants 27 of 30 and 19 of 20
        caught, with the same four survivors as in r09.
 
-The probe of ``pwc_norm`` is not kept in the repository. ``check-gates`` and
-``check-assert`` run on the RTL only, not on the synthesized or final
-netlist, and at ``LANES`` = 2 only.
+The runs of release 1.1, made on its RTL (commit ``a7e536d``), are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 44
+
+   * - Check
+     - RTL
+     - Result
+   * - ``check-power-gates``
+     - ``rtl/``
+     - POWER GATES PASS for all 29 gates. Each gated clock gave as many
+       edges as its port or bank had uses and its enable had high cycles,
+       except ``u_wfifo_ram.read_clk``, whose enable is wider than the read
+       (93 edges in 93 enabled cycles for 64 reads). All stopped before the
+       last weight beat, and ``intake_clk`` gave an edge on each of 20
+       edges in core reset.
+   * - ``check-power-gates``
+     - ``power_work_read_on.patch``
+     - Fails working (770 edges in two PRGs against 280), idle (500 edges
+       in 500 cycles) and scan_release for ``u_work_ram1.read_clk``.
+   * - ``check-power-gates``
+     - ``power_skid_scan.patch``
+     - Fails scan for ``u_outfifo.skid_clk`` (0 edges in 100 cycles).
+   * - ``check-power-gates``
+     - ``power_intake_reset.patch``
+     - Fails reset for ``intake_clk`` (0 edges in 20 cycles with
+       ``core_rst`` high).
+   * - ``check-gates``
+     - ``rtl/``
+     - GATES PASS. ``outfifo_clk`` stops 1 edge after beat 31,
+       ``engine_clk`` 34 edges and ``select_clk`` 400 edges before it.
+   * - ``check-assert``
+     - ``rtl/``
+     - All twelve runs end in BENCH PASS with no ASSERT FAIL.
+   * - Sign-off bench, twelve runs
+     - ``q2_diag_imag.patch``
+     - BENCH PASS in all twelve, each log equal line for line to that of
+       ``rtl/`` (Section 4.3).
+   * - ``check-views``
+     - r12 build
+     - All 19 items pass (Emersonite-PWC Integration, Section 2.1).
+   * - sign-off ``faults``
+     - the seven patches of ``tests/faults`` for ``check-gates``,
+       ``check-power-gates`` and ``check-assert``
+     - 7 of 7 items pass (r12): each command passes on a clean copy and
+       fails with its message on the patched one.
+   * - sign-off ``design``, ``bench``, ``coverage``, ``mutants``
+     - ``rtl/`` with the present sign-off bench
+     - Pass (r12). Lines 99.52%, branches 98.96%, mutants 27 of 30 and 19
+       of 20 caught, with the four survivors of Section 4.
+
+The probes of ``pwc_norm`` and ``pwc_pivot`` are not kept in the
+repository. ``check-gates``, ``check-power-gates`` and ``check-assert`` run
+on the RTL only, not on the synthesized or final netlist, and at ``LANES`` =
+2 only.

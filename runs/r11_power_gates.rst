@@ -83,7 +83,7 @@ Power at TT, workload             51.13 mW             33.49 mW (-34.5%)
 Setup slack, SS func              +2.48 ps             +0.56 ps
 Hold slack, FF                    +4.00 ps             +5.16 ps
 Clock latency, skew (sign-off)    295.6, 31.7 ps       288.0, 46.6 ps
-Port registers from the mean      16.8 ps              27.7 ps (limit 30)
+Port registers from the mean      16.8 ps              25.3 ps (func, limit 47.2)
 Clock-pin slew at TT              37.9 ps              56.9 ps (limit 60)
 Static drop, worst rail           2.11%                0.98%
 Synthesized cells                 45,085               42,587
