@@ -37,4 +37,13 @@ r10    df29e8b   release 1.0: make   +2.48     0         +4.00   0          0   
                  signoff on a fresh
                  clone and signoff
                  --release: PASS
+r11    a7e536d   gated design,       +0.56     0         +5.16   0          0      8,818        r11_power_gates.rst
+                 GDS, whole
+                 sign-off: record
+                 fails on power
+r12    a7e536d   release 1.1: make   +0.56     0         +5.16   0          0      8,818        r12_release.rst,
+                 signoff on a fresh                                                             r12_drc_windows.rst
+                 clone, signoff
+                 --release, DRC
+                 seeds
 =====  ========  ==================  ========  ========  ======  =========  =====  ===========  ============================
