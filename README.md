@@ -14,17 +14,20 @@ III.B, III.C and IV.A.
 
 Release 1.1 is commit `a7e536d`. It cuts the power on the workload by a
 third, from 51.1 mW to 33.5 mW, by gating the clock of every SRAM port, of
-the intake and of the widest register banks, and it holds every target of
-release 1.0 with the same limits, constraints and outline. One `make signoff
-SIGNOFF_ARGS=--record` on a fresh clone of that commit, with `build/` empty,
-rebuilt the block from synthesis to GDS and every hand-off view, and ended in
-SIGNOFF PASS with every own check passing (run r12, `runs/r12_release.rst`).
+the intake and of the widest register banks, with the limits, constraints
+and outline of release 1.0. Every target of release 1.0 holds but one: the
+kept outline, sized at 54% utilization for release 1.0's netlist, is filled
+to 52.50% by the smaller gated netlist, which stands as an open item. One
+`make signoff SIGNOFF_ARGS=--record` on a fresh clone of that commit, with
+`build/` empty, rebuilt the block from synthesis to GDS and every hand-off
+view, and ended in SIGNOFF PASS with every own check passing, the floorplan
+check with that one open item (run r12, `runs/r12_release.rst`).
 `signoff run signoff/pwc.toml --release` on the same build then passed the
 release bars (`runs/r12_release.txt`). Later commits change only `runs/`, this
 file, the documents and the power report script.
 
-Release 1.0 is commit `df29e8b` (run r10), which still builds with `make
-signoff` from its own checkout.
+Release 1.0 is commit `df29e8b`. A checkout of it builds release 1.0 with
+`make signoff`, as run r10 did (`runs/r10_release.rst`).
 
 ![Routed layout of release 1.1](runs/layout_r12.png)
 
@@ -109,8 +112,10 @@ and what stays open, is listed here.
   floorplan against the 54% at which the outline was sized. The floorplan
   check prints the item as open, from its row in `tb/pending`.
 - DRC: the sign-off's deck ran on 36 of the die's 176 windows, which the
-  command draws. Further seeds drew more windows (`runs/r12_drc_windows.rst`),
-  and the windows that no seed drew were not checked.
+  command draws. 22 further seeds brought the DRC to 164 windows, all clean
+  beyond the stock classes (`runs/r12_drc_windows.rst`). Twelve windows, nine
+  of them over the SRAMs and three at the die's east and west edges, were
+  drawn by no seed up to 122 and were not checked.
 - Antenna and LVS: the kit has no antenna rules and no LVS deck, so
   `antenna` was not applicable and LVS traced metal and vias to the cells'
   pins only, with the SRAMs as black boxes.
