@@ -171,6 +171,12 @@ $(VIEWS)/pwc_%.lib: $(OUT)/final.odb $(OUT)/final_%.spef $(OUT)/final_func.sdc f
 	CORNER=$* VIEW=lib $(BACKEND) flow/views.tcl 2>&1 | tee $(LOG)/12_views_$*.log
 
 # ----------------------------------------------------------------------------
+# Release 1.2 ECO
+# ----------------------------------------------------------------------------
+
+include flow/eco12.mk
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -201,16 +207,58 @@ signoff-ci:
 signoff-early: $(OUT)/6_stitch.odb
 	$(SIGNOFF) --early $(OUT)/6_stitch.odb
 
-test: model-test signoff-ci check-gates check-power-gates check-assert ci-flow signoff-early
+# The release 1.2 configuration is read, not run: its layout comes only
+# from the full flow.
+signoff-validate:
+	signoff validate signoff/pwc_eco12.toml
+
+test: model-test signoff-ci signoff-validate check-gates check-power-gates check-assert ci-flow signoff-early
 
 # Full rebuild to GDS and the hand-off views, the whole sign-off run, the
 # own checks and the worst-path reports. The checks and reports run even
 # when the sign-off fails, so that every miss is listed. SIGNOFF_ARGS passes
 # options to the sign-off run, such as --record.
-.PHONY: signoff
+#
+# Release 1.2 is the ECO on release 1.1's routed database (flow/eco12.mk).
+# The sign-off of release 1.1 runs while the ECO is built, on SIGNOFF_JOBS
+# cores beside the ECO's eight threads; the ECO's own sign-off follows. Own
+# checks and path reports then run on both layouts, those of the ECO in
+# build/checks/eco12.
+SIGNOFF_ECO  := signoff run signoff/pwc_eco12.toml
+SIGNOFF_JOBS ?= 6
+ECO_CHECKS   := build/checks/eco12
+ECO_MAKE      = $(MAKE) --no-print-directory OUT=$(ECO) CHECKS=$(ECO_CHECKS) SIGNOFF_OUT=build/signoff/pwc_eco12 \
+  SCAN_DIR=$(ECO_CHECKS)/scan XCHECK_DIR=$(ECO_CHECKS)/xcheck LOOP_DIR=$(ECO_CHECKS)/loop
+
+.PHONY: signoff signoff-1v1 signoff-eco12 checks-eco12 paths-eco12 signoff-validate
 signoff: finish views
+	@mkdir -p $(LOG)
+	status=0; \
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(LOG)/signoff_pwc.log 2>&1 & pid=$$!; \
+	$(MAKE) --no-print-directory eco12 eco12-views || status=1; \
+	wait $$pid || status=1; cat $(LOG)/signoff_pwc.log; \
+	$(SIGNOFF_ECO) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory paths || status=1; \
+	$(ECO_MAKE) checks || status=1; \
+	$(ECO_MAKE) paths || status=1; \
+	exit $$status
+
+# Release 1.1 alone, as its own commit runs it
+signoff-1v1: finish views
 	status=0; $(SIGNOFF) $(SIGNOFF_ARGS) || status=1; $(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory paths || status=1; exit $$status
+
+# The ECO alone, on a build that holds release 1.1
+signoff-eco12: eco12 eco12-views
+	status=0; $(SIGNOFF_ECO) $(SIGNOFF_ARGS) || status=1; $(ECO_MAKE) checks || status=1; \
+	$(ECO_MAKE) paths || status=1; exit $$status
+
+checks-eco12: eco12 eco12-views
+	$(ECO_MAKE) checks
+
+paths-eco12:
+	$(ECO_MAKE) paths
 
 clean-flow:
 	rm -rf $(OUT)
