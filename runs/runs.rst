@@ -46,4 +46,9 @@ r12    a7e536d   release 1.1: make   +0.56     0         +5.16   0          0   
                  clone, signoff
                  --release, DRC
                  seeds
+r13    77e2895   release 1.2 ECO     +12.64    0         +5.11   0          0      8,818        r13_eco_development.rst,
+                 on r12's database,                                                             r13_analysis.txt
+                 whole sign-off:
+                 record fails (no
+                 row yet)
 =====  ========  ==================  ========  ========  ======  =========  =====  ===========  ============================
