@@ -12,14 +12,19 @@ Emersonite-PWC Integration
 
 Emersonite-PWC is a flat ASAP7 hard macro, level name ``pwc``. The die is
 157.086 x 104.760 um with a core of 154.926 x 102.600 um, fixed at RTL freeze
-(run r07, Emersonite-PWC Specification, Section 11.1) and kept for release
-1.1. The chip carries two instances, and each serves two 100 MHz carriers.
+(run r07, Emersonite-PWC Specification, Section 11.1) and kept for releases
+1.1 and 1.2. The chip carries two instances, and each serves two 100 MHz carriers.
 The instances share no logic. Each has its own clock and reset pins,
-AHB-Lite select and interrupt. The block is signed off as release 1.1, which
-puts every SRAM clock pin, the intake and twenty register banks behind clock
-gates of their own. One ``make signoff`` from a clean checkout rebuilt it
-from synthesis to these views and passed the whole sign-off and the
-project's own checks (r12). The floorplan check holds one open item, a
+AHB-Lite select and interrupt. The block is signed off as release 1.2: the
+design of release 1.1, which puts every SRAM clock pin, the intake and
+twenty register banks behind clock gates of their own, with an ECO on its
+routed database that sized five cells and moved two clock buffers, for a
+setup slack of +12.64 ps at SS and a clock-pin slew of 42.1 ps at TT
+(Emersonite-PWC Specification, Section 13). One ``make signoff`` from a
+clean checkout rebuilt release 1.1 from synthesis, ran the ECO and wrote
+these views, and passed the whole sign-off and the project's own checks on
+both layouts (r14). Ports, pins, pin order and outline are those of release
+1.1, which the sign-off's frozen check holds. The floorplan check holds one open item, a
 utilization of 52.50% against the 54% at which the outline was sized
 (Emersonite-PWC Specification, Section 12.5). What the sign-off could not
 judge is listed in the README.
@@ -27,8 +32,9 @@ judge is listed in the README.
 2 Views
 =======
 
-``make views`` builds the views below into ``build/pwc/views/`` from the
-final database of the flow (run r12).
+``make eco12-views`` builds the views below into ``build/eco12/views/`` from
+the ECO's final database (run r14). ``make views`` builds release 1.1's into
+``build/pwc/views/``.
 
 =================  =============================  =============================
 View               Content                        Made by
@@ -79,51 +85,53 @@ input delay at the rising clock edge. The clock-to-output is the arrival at
 the port, and the model is read at the total load on the block's output
 driver, which is the 5 fF port load of the constraints and the wire (5.28 fF
 at ``m_axis_tvalid``, 6.10 fF at ``hrdata[0]``). An arc fails if model and
-block differ by more than 2 ps. The result on the r12 build is given below in
+block differ by more than 2 ps. The result on the r14 build (the ECO's views)
+is given below in
 ps, for a rising and a falling edge at the port.
 
 =============================  ====  ========  ========  ========  ========
 Arc                            Port  SS model  SS block  FF model  FF block
 =============================  ====  ========  ========  ========  ========
-``clk`` to ``m_axis_tvalid``   rise  531.64    531.85    295.42    295.65
-``clk`` to ``m_axis_tvalid``   fall  523.34    523.54    295.39    295.59
-``hclk`` to ``hrdata[0]``      rise  593.48    593.88    295.53    295.94
-``hclk`` to ``hrdata[0]``      fall  585.82    586.19    287.77    288.13
-``s_axis_tvalid`` setup        rise  91.38     91.38     13.17     13.17
-``s_axis_tvalid`` setup        fall  66.08     66.08     14.11     14.11
-``s_axis_tvalid`` hold         rise  150.39    150.39    111.84    111.84
-``s_axis_tvalid`` hold         fall  174.47    174.47    119.76    119.76
-``hsel`` setup                 rise  104.10    104.10    41.32     41.32
-``hsel`` setup                 fall  86.08     86.08     30.88     30.88
-``hsel`` hold                  rise  -26.19    -26.19    -5.26     -5.26
-``hsel`` hold                  fall  -1.06     -1.06     9.17      9.17
+``clk`` to ``m_axis_tvalid``   rise  532.01    532.23    295.73    295.96
+``clk`` to ``m_axis_tvalid``   fall  523.71    523.91    295.70    295.90
+``hclk`` to ``hrdata[0]``      rise  592.93    593.34    295.21    295.62
+``hclk`` to ``hrdata[0]``      fall  585.27    585.64    287.46    287.82
+``s_axis_tvalid`` setup        rise  91.06     91.06     12.88     12.88
+``s_axis_tvalid`` setup        fall  65.75     65.75     13.83     13.83
+``s_axis_tvalid`` hold         rise  150.73    150.73    112.14    112.14
+``s_axis_tvalid`` hold         fall  174.81    174.81    120.06    120.06
+``hsel`` setup                 rise  104.69    104.69    41.63     41.63
+``hsel`` setup                 fall  86.67     86.67     31.20     31.20
+``hsel`` hold                  rise  -26.76    -26.76    -5.58     -5.58
+``hsel`` hold                  fall  -1.63     -1.63     8.85      8.85
 =============================  ====  ========  ========  ========  ========
 
 The clock-to-output agrees within 0.41 ps and setup and hold within 0.01 ps
 at both corners. The other items of the check passed as well. Both models
 have all 263 ports of the netlist's top with their directions, the FF model
-is faster than the SS model by at least 129.9 ps in every entry of the 260
+is faster than the SS model by at least 129.7 ps in every entry of the 260
 clock-to-output tables, and ``pwc.lef`` has the die size of the database
 (157.086 x 104.760 um) and all 265 of its ports. No port arc of either model
 passes through an SRAM. The outputs are driven from flops. On the database of
 r09 a separate timing run found that the one input path into an SRAM, from
 ``m_axis_tready`` to the read enable of the FIFO SRAM, is not the worst of
-its port at either corner. That run has not been repeated on the layout of
-r12.
+its port at either corner. That run has not been repeated on the layouts of
+r12 and r14.
 
 2.2 Vt mix and clock tree
 -------------------------
 
-The Vt mix and the clock tree of the routed block are summarized below (run
-r12, ``make check-vt`` and ``make check-clock``). The clock figures are from
+The Vt mix and the clock tree of the routed block of release 1.2 are
+summarized below (run r14, ``make check-vt`` and ``make check-clock`` on the
+ECO's layout). The clock figures are from
 the extracted layout without derates. The clock check also counts the buffer
 levels.
 
 ==========================  =================================================
 Figure                      Value
 ==========================  =================================================
-Standard cells              46,964 without taps and fill: 45,314 RVT (96.5%),
-                            1,650 LVT (3.5%), no SLVT
+Standard cells              46,964 without taps and fill: 45,310 RVT (96.5%),
+                            1,654 LVT (3.5%), no SLVT
 Clock tree                  363 LVT buffers and inverters from the ``clk``
                             pin, no RVT or SLVT in the tree, 32 clock gates,
                             at most 30 loads on a net
@@ -131,23 +139,24 @@ Levels                      8 to 13 buffers and inverters from the ``clk``
                             pin to the 4,713 register clock pins, through at
                             most one clock gate, and 9 buffer levels and one
                             clock gate to each SRAM clock pin
-Insertion delay at SS       268.9 to 316.8 ps at the registers, mean 297.6
-                            ps over all 4,721 sinks, skew 47.9 ps
-Insertion delay at FF       171.1 to 207.1 ps at the registers, mean 190.6
-                            ps over all sinks, skew 36.0 ps
-Clock-pin slew at TT        56.9 ps at most (limit 60 ps), at
-                            ``u_pivot.g_pair[4].stored[0]`` (sign-off)
-Port registers at SS        intake -26.9 to +10.4 ps, weights -8.2 to +4.6
+Insertion delay at SS       269.3 to 317.1 ps at the registers, mean 298.0
+                            ps over all 4,721 sinks, skew 47.8 ps
+Insertion delay at FF       171.4 to 207.5 ps at the registers, mean 191.0
+                            ps over all sinks, skew 36.1 ps
+Clock-pin slew at TT        42.1 ps at most (limit 60 ps, release 1.2 target
+                            45 ps), at ``u_rst_sync.stage[0]`` (sign-off);
+                            56.9 ps in release 1.1
+Port registers at SS        intake -27.0 to +10.0 ps, weights -8.3 to +4.5
                             ps from the mean arrival
 ==========================  =================================================
 
 The sign-off measures the port registers on its own parasitics and puts all
-of them within 25.3 ps of its mean clock arrival at SS (limit 47.2 ps, r12).
+of them within 27.7 ps of its mean clock arrival at SS (limit 47.2 ps, r14).
 
 Each SRAM clock pin is driven by a BUFx8 clock buffer behind the pin's own
 clock gate, and the gate hangs on the register tree at the end of a buffer
 chain that brings the pin to the mean register arrival. The arrivals are
-given below (run r12). They are estimates, because the load of each SRAM
+given below (run r14). They are estimates, because the load of each SRAM
 clock pin comes from the macro's typical view. Every pin lies inside the
 span of the register arrivals at both corners, so the skew over all sinks is
 that of the registers.
@@ -155,22 +164,23 @@ that of the registers.
 ==============================  ======  ================  ================
 Pin                             Levels  Arrival at SS     Arrival at FF
 ==============================  ======  ================  ================
-``u_intake_ram0.u_macro/clk``   9       298.5 ps          186.8 ps
-``u_intake_ram1.u_macro/clk``   9       296.6 ps          183.8 ps
-``u_wfifo_ram.u_macro/wclk``    9       297.6 ps          185.1 ps
-``u_wfifo_ram.u_macro/rclk``    9       298.4 ps          185.5 ps
-``u_work_ram0.u_macro/wclk``    9       297.7 ps          184.6 ps
-``u_work_ram0.u_macro/rclk``    9       297.5 ps          184.5 ps
-``u_work_ram1.u_macro/wclk``    9       298.9 ps          184.5 ps
-``u_work_ram1.u_macro/rclk``    9       300.6 ps          185.4 ps
+``u_intake_ram0.u_macro/clk``   9       298.9 ps          187.1 ps
+``u_intake_ram1.u_macro/clk``   9       297.0 ps          184.1 ps
+``u_wfifo_ram.u_macro/wclk``    9       298.0 ps          185.4 ps
+``u_wfifo_ram.u_macro/rclk``    9       298.8 ps          185.9 ps
+``u_work_ram0.u_macro/wclk``    9       298.1 ps          184.9 ps
+``u_work_ram0.u_macro/rclk``    9       297.9 ps          184.8 ps
+``u_work_ram1.u_macro/wclk``    9       299.3 ps          184.9 ps
+``u_work_ram1.u_macro/rclk``    9       300.9 ps          185.7 ps
 ==============================  ======  ================  ================
 
-The pins arrive -1.0 to +3.0 ps from the mean at SS and -6.9 to -3.8 ps from
+The pins arrive -1.1 to +2.9 ps from the mean at SS and -6.9 to -3.9 ps from
 it at FF. Timing at the SRAM pins rests on their typical views, which the
 sign-off derates by 10%, so the SRAM read data paths are estimates. The
-block's worst hold slack no longer ends at an SRAM. It is +5.16 ps at FF in
-the ``shift`` mode (+5.81 ps in ``func``), on a scan path from
-``u_pivot.g_pair[6].stored[4]`` into ``u_seq.copy_data2[21]`` (r12,
+block's worst hold slack does not end at an SRAM. It is +5.11 ps at FF in
+the ``shift`` mode, on the scan path from ``u_cdc.holding[12]`` into
+``u_cdc.g_event[1].pending[0]``, and +5.65 ps in ``func``, on a scan path
+from ``u_pivot.g_pair[6].stored[4]`` into ``u_seq.copy_data2[21]`` (r14,
 sign-off).
 
 3 Pins
@@ -208,8 +218,8 @@ Pin            Requirement
 =============  ================================================================
 ``clk``        1.06 GHz (943 ps) from the clock spine at the southwest corner,
                100 MHz in scan shift. The block's own tree adds 269 to
-               317 ps of insertion delay at SS and 171 to 207 ps at FF
-               to its registers (r12), which its Liberty models
+               317 ps of insertion delay at SS and 171 to 208 ps at FF
+               to its registers (r14), which its Liberty models
                include.
 ``hclk``       400 MHz from the AHB-Lite fabric. It needs no phase relation to
                ``clk``.
@@ -239,11 +249,12 @@ out between the levels by chip integration, which owns the split. The
 block's power includes a budget of 1.8 mW for each of its two 256x64 SRAM
 macros and 1.4 mW for each of its three 128x64 macros on top of their typical
 Liberty power. On the sign-off workload the block draws an estimated 33.5 mW
-at TT, of which 15.0 mW is in the SRAMs with their 7.8 mW of budget (r12).
+at TT, of which 15.0 mW is in the SRAMs with their 7.8 mW of budget (r14,
+as in release 1.1's r12).
 Release 1.0 drew 51.1 mW on the same workload (r10). At the workload's power
 the estimated worst static drop is 0.98% on VDD and 0.90% on VSS (6.85 mV
 and 6.31 mV), both at the clock buffer ``clkbuf_leaf_80_engine_clk`` near
-(73.5, 20.8) um (r12). Both are estimates, because the SRAM power comes from
+(73.5, 20.8) um (r14). Both are estimates, because the SRAM power comes from
 the typical views and the budget. The M9 supply pins are nine VDD/VSS strap
 pairs, VDD to the west of each pair, one pair over each SRAM column and no
 two pairs more than 21.6 um apart (Emersonite-PWC Specification, Section 9).
@@ -257,7 +268,7 @@ from ``clk`` and bypasses the core reset synchronizer. ``scan_en`` is 0 in
 functional operation and enables shifting in test. The block has eight scan
 chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, balanced within 10%, which
 shift at 100 MHz on ``clk``. In the final netlist the chains hold 610 to 611
-flops each (r12). Every scan flop inverts the data shifted through it, so a
+flops each (r14). Every scan flop inverts the data shifted through it, so a
 chain of odd length delivers its pattern inverted, and the chip's test
 program must allow for each chain's parity. Chains 3 and 7 hold 611 flops and
 deliver their pattern inverted, and the other six hold 610 and deliver it

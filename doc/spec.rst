@@ -38,8 +38,12 @@ changes the RTL frozen for release 1.0, because the power report of r10 put
 31.3 of its 51.1 mW in the SRAM macros, whose clock pins ran on every cycle:
 it gates every SRAM port, the intake and the widest register banks, with the
 same outline, limits and constraints (Section 12). Release 1.1 passed the
-whole sign-off in one ``make signoff`` from a clean checkout (r12). Each
-measured figure in this document names its run (r01 to r12, recorded in
+whole sign-off in one ``make signoff`` from a clean checkout (r12). Release
+1.2 is an ECO on release 1.1's routed database that widens its setup margin
+and lowers its clock-pin slew, with the RTL, netlist logic, outline, limits
+and constraints of release 1.1 (Section 13); it passed the whole sign-off
+of both layouts in one ``make signoff`` from a clean checkout (r14). Each
+measured figure in this document names its run (r01 to r14, recorded in
 ``runs/``). Figures marked planned have
 not been measured yet, and figures that rest on the typical-only SRAM models
 are estimates. Ports, registers and their timing are specified in
@@ -681,25 +685,29 @@ arrive at the mean register arrival. A buffer at the
 ``clk`` pin drives the wire to the root.
 
 Insertion delay must be at most 350 ps and skew at most 80 ps at both SS and
-FF, over every sink. The routed block of release 1.1 meets both, as given
-below (r12, own check on the extracted layout without derates). The tree has
+FF, over every sink. The routed block of release 1.2 meets both, as given
+below (r14, own check on the extracted layout without derates; release 1.1,
+r12, had 316.8 and 47.9 ps at SS, 207.1 and 36.0 ps at FF). The tree has
 363 buffers and inverters, all LVT, and 32 clock gates, and no net drives
-more than 30 loads.
+more than 30 loads. The release 1.2 ECO moved the leaf buffers of pivot
+pair gates 4 and 5 next to their registers (Section 13), which cut the
+clock-pin slew at TT from 56.9 ps (r12) to 42.1 ps (r14), now at the reset
+synchronizer.
 
 ======  ==========================  ==========
 Corner  Insertion delay (ps)        Skew (ps)
 ======  ==========================  ==========
-SS      268.9 to 316.8              47.9
-FF      171.1 to 207.1              36.0
+SS      269.3 to 317.1              47.8
+FF      171.4 to 207.5              36.1
 ======  ==========================  ==========
 
-The eight SRAM clock pins arrive -1.0 to +3.0 ps from the mean arrival at SS
-and -6.9 to -3.8 ps from it at FF, inside the span of the registers (r12,
+The eight SRAM clock pins arrive -1.1 to +2.9 ps from the mean arrival at SS
+and -6.9 to -3.9 ps from it at FF, inside the span of the registers (r14,
 estimates, because each pin's load comes from the typical view). The port
-registers lie -26.9 to +10.4 ps (intake) and -8.2 to +4.6 ps (weights) from
+registers lie -27.0 to +10.0 ps (intake) and -8.3 to +4.5 ps (weights) from
 the mean arrival at SS. The sign-off, which times the tree on its own
-parasitics, finds every port register within 25.3 ps of its mean arrival at
-SS (limit 47.2 ps, r12). Timing figures of earlier sections that name r02
+parasitics, finds every port register within 27.7 ps of its mean arrival at
+SS (limit 47.2 ps, r14). Timing figures of earlier sections that name r02
 were taken with ideal clocks.
 
 9 Power grid and threshold voltage
@@ -717,9 +725,9 @@ pairs, and no die edge and its nearest pair, lie more than 21.6 um apart:
 nine pairs, at x = 9.44, 21.81, 34.17, 50.39, 66.60, 87.91, 109.21, 130.51
 and 151.82 um. It stops if a rail misses an SRAM or an edge. Static IR drop
 must be at most 3% on each rail (Section 11.4). The whole sign-off of
-release 1.1 found 0.98% on VDD and 0.90% on VSS (6.85 mV and 6.31 mV), both
+release 1.2 found 0.98% on VDD and 0.90% on VSS (6.85 mV and 6.31 mV), both
 at the clock buffer ``clkbuf_leaf_80_engine_clk`` near (73.5, 20.8) um, at
-the power of the workload (r12). The drop is an estimate, because that power
+the power of the workload (r14, as in r12). The drop is an estimate, because that power
 rests in part on the typical-only SRAM views. Release 1.0 found 2.11% and
 1.79% at the FIFO SRAM (r10).
 
@@ -727,13 +735,14 @@ Flops are RVT. Logic is mapped to RVT and LVT, and SLVT is used only where the
 fixed loop needs it. The final netlist must hold at least 35% RVT and at most 25% SLVT by standard-cell
 count, not counting tap, fill and decap cells. The SLVT cap and the loop
 compete, so the Vt count is taken on each placed netlist. The count of the
-final netlist of release 1.1 is given below (r12).
+final netlist of release 1.2 is given below (r14); the ECO moved four cells
+from RVT to LVT (release 1.1, r12: 45,314 RVT and 1,650 LVT).
 
 ==========  =======  ======
 Vt          Cells    Share
 ==========  =======  ======
-RVT         45,314   96.5%
-LVT         1,650    3.5%
+RVT         45,310   96.5%
+LVT         1,654    3.5%
 SLVT        0        0.0%
 total       46,964
 ==========  =======  ======
@@ -1114,3 +1123,67 @@ floorplan is 52.50% against the 54% at which the outline was sized (Section
 
 The floorplan check lists this utilization as an open item, outside its
 target of 54 +/- 1%.
+
+13 Timing and clock ECO (release 1.2)
+=====================================
+
+Release 1.1 met every target with two thin margins: setup slack at SS of
++0.56 ps and a clock-pin slew at TT of 56.9 ps against the sign-off's 60 ps
+(r12). Release 1.2 asks for at least +5 ps and at most 45 ps, reached by an
+ECO on release 1.1's routed database, so that the RTL, the netlist's logic,
+the outline and every other target stay as they are.
+
+13.1 Causes
+-----------
+
+The worst setup path ran from the row index register
+``u_seq.operand_index[7]`` through the pivot's row select into the lane
+operand register ``g_lane[0].u_lane.y[19]``. Each lane's row index drives
+the 10-to-1 select of 32 bits over the pivot pairs and the Q2 select, so
+its bits fan out widely, and three weak drivers of loaded nets carried the
+path: the index flop (SDFHx1, 154 ps into 11.5 fF), the select's last gate
+(AO21x1, 118 ps into the 11.9 fF wire to the lane, whose 187 ps of slew
+cost 65 ps of setup time at the register) and, on the next path from
+``operand_index[6]``, an INVx1 driving two fanout buffers at 242 ps of slew
+(r13).
+
+The clock-pin slew came from two leaf nets of the pivot pair gates 4 and 5,
+whose BUFx16f buffers the tree builder left by the gates, 20 um west of
+their ten registers each, at the end of a long leaf wire (r13).
+
+13.2 Fixes
+----------
+
+The ECO runs in two rounds, each routed and extracted before the next is
+judged. The clock round moves the buffer of every clock net whose register
+pins see more than 44 ps at TT to the centre of those pins, which are the
+two leaf nets above; the long wire then lies ahead of the buffer, on the
+net that drives eight leaf buffers and no register. The timing round sizes
+at the cause: the repair, with a 12 ps margin on the extracted layout, took
+the index flop to SDFHx2 and moved the INVx1, the AO21x1 and two gates of
+the select and of a lane adder path to LVT. It added no cell, so splitting
+the index nets or cloning the index registers was not needed. Hold is
+repaired only where it is negative, which it was not. Only the nets that a
+round changes lose their wires, and the router rerouted some neighbours to
+clear its markers.
+
+13.3 Result
+-----------
+
+============================  ================  ================
+Figure                        Release 1.1 (r12) Release 1.2 (r14)
+============================  ================  ================
+Setup slack at SS, func       +0.56 ps          +12.64 ps
+Hold slack at FF, func/shift  +5.81/+5.16 ps    +5.65/+5.11 ps
+Clock-pin slew at TT          56.9 ps           42.1 ps
+Power at TT, workload         33.49 mW          33.49 mW
+Cells resized / moved / added \-                5 / 2 / 0
+Nets with new wires           \-                97
+============================  ================  ================
+
+The worst setup path is now a lane's write-back path from
+``g_lane[1].u_lane.x[10]`` into ``rows_re[16]`` (+12.64 ps); the row select
+paths lie above it. The worst clock pin is the reset synchronizer's first
+stage (42.1 ps), whose net the ECO does not touch. The sign-off's frozen
+check holds ports, pins, their order, the outline, the logic, the placement
+and the clock tree to release 1.1's but for the two moved buffers.

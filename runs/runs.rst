@@ -51,4 +51,10 @@ r13    77e2895   release 1.2 ECO     +12.64    0         +5.11   0          0   
                  whole sign-off:
                  record fails (no
                  row yet)
+r14    77e2895   release 1.2: make   +12.64    0         +5.11   0          0      8,818        r14_release.rst,
+                 signoff on a fresh                                                             r14_drc_windows.rst
+                 clone (1.1 and the
+                 ECO), signoff
+                 --release, DRC
+                 seeds
 =====  ========  ==================  ========  ========  ======  =========  =====  ===========  ============================

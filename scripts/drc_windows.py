@@ -7,13 +7,14 @@
 
 The sign-off's DRC cuts the die into a grid of windows and runs the kit's
 deck on a drawn subset, leaving the cut GDS of each in its drc folder. This
-script names each cut window by the grid cell under the centre of its
-shapes (the cell that most layers give), and lists the grid cells that hold an ECO's changes.
+script names each cut window by the grid cell that most of its metal and
+via layers centre on, and lists the grid cells that hold an ECO's changes.
 
   drc_windows.py drawn --die W H --grid C R RUN_DIR...
       prints, for each sign-off output folder, its DRC result and the
       windows drawn (index = row * C + column from the southwest corner);
-      with --cut-only, a folder of a run stopped after the cut is read too
+      with --cut-only, a folder of a run stopped after the cut is read too;
+      with --need "W ...", which of those windows some folder drew
   drc_windows.py changes --die W H --grid C R --start DEF --final DEF
       compares the two DEFs: every component whose master or place
       differs, and every net whose routing differs, old and new wires both;
@@ -31,6 +32,9 @@ import os
 import re
 import sys
 
+# GDS layers of M1 to M9 and V1 to V8 in the platform's layer map
+ROUTING_LAYERS = {19, 20, 21, 25, 30, 35, 40, 45, 50, 55, 60, 65, 70, 75, 80, 85, 90}
+
 
 def cell_of(x, y, args):
     width, height = args.die
@@ -43,6 +47,7 @@ def cell_of(x, y, args):
 def drawn(args):
     import klayout.db as db
 
+    drawn_all = set()
     for folder in args.folders:
         report = os.path.join(folder, "report.json")
         if os.path.exists(report):
@@ -67,10 +72,15 @@ def drawn(args):
             layout.read(name)
             top = layout.top_cell()
             # Shapes that cross the window's edge are kept whole, so long
-            # rails and straps reach far out of it. Each layer votes with
-            # the centre of its shapes' extent, and the most common cell wins.
+            # rails and straps reach far out of it, and the cut can take a
+            # few cells from beyond the edge, which over an SRAM may be all
+            # the cells it has. Each metal and via layer votes once with the
+            # centre of its shapes' extent, and the cell with most votes
+            # wins; the lowest index breaks a tie.
             votes = {}
             for index in layout.layer_indexes():
+                if layout.get_info(index).layer not in ROUTING_LAYERS:
+                    continue
                 region = db.Region(top.begin_shapes_rec(index))
                 if region.is_empty():
                     continue
@@ -78,11 +88,17 @@ def drawn(args):
                 cell = cell_of(centre.x, centre.y, args)
                 votes[cell] = votes.get(cell, 0) + 1
             if not votes:
-                sys.exit(f"drc_windows: {name} holds no shape")
+                sys.exit(f"drc_windows: {name} holds no metal or via shape")
             windows.append(max(sorted(votes), key=lambda cell: votes[cell]))
         print(f"{os.path.basename(folder.rstrip('/')):>8}  {check.get('status', '?'):6}  "
               f"{figures.get('drc_violations', '?')!s:>6}  {figures.get('drc_stock_markers', '?')!s:>7}  "
               + " ".join(str(window) for window in sorted(set(windows))))
+        drawn_all.update(windows)
+    if args.need:
+        need = {int(window) for window in args.need.split()}
+        print(f"needed windows drawn: {len(need & drawn_all)} of {len(need)}; not drawn: "
+              + (" ".join(str(window) for window in sorted(need - drawn_all)) or "none"))
+    print(f"windows drawn in all: {len(drawn_all)} of {args.grid[0] * args.grid[1]}")
 
 
 def read_def(name):
@@ -183,6 +199,7 @@ def main():
     parser.add_argument("--grid", nargs=2, type=int, required=True, metavar=("C", "R"))
     parser.add_argument("--cut-only", action="store_true",
                         help="a folder may lack its report: a run stopped once its windows were cut")
+    parser.add_argument("--need", help="windows, with spaces between them, whose drawing is to be reported")
     parser.add_argument("--start")
     parser.add_argument("--final")
     parser.add_argument("folders", nargs="*")
