@@ -1301,7 +1301,17 @@ pair and Q2 gates (r15). The tree stage now moves every leaf buffer that
 stands more than 10 um from the centre of its registers to that centre,
 before the branches are balanced, so the long wire lies on the net above
 it, which drives only buffers. A centre inside a macro or its halo is left
-alone, because the legalizer would push the buffer out again. The reset
+alone, because the legalizer would push the buffer out again.
+
+The tree builder balances its branches with delay buffers of its own, on
+its estimate with the leaf buffers still at their branch points. Once they
+move, the pair gates' subtrees arrive about 25 ps later than that estimate,
+and on the development build r16 they reached 353.2 ps of insertion at SS,
+over the 350 ps limit, behind five of the builder's delay buffers. The tree
+stage therefore removes, after the move, each builder delay buffer whose
+registers arrive later than the mean register by at least three quarters
+of its own delay, the one with the most registers first, and the balance
+step then adds delay only where a branch is early. The reset
 synchronizer's clock pins, at 42.1 ps in release 1.2, share a leaf net with
 the configuration registers of ``u_cdc``, and are judged on the routed
 block.

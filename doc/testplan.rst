@@ -265,10 +265,10 @@ of release 1.1 it caught 27 of the 30 (26 required) and 19 of the 20 (14
 required), after replacing three mutants that it proved equivalent. The four
 survivors are listed below with the test that answers each. Mutants 14 and
 107 of release 1.0 are no longer drawn, and mutant 107 of release 1.0 is
-drawn again as mutant 108. The row index copies of release 2.0 moved the draw
-by one, so mutants 4, 22 and 29 of release 1.1 are drawn as 5, 23 and 30 on
-the RTL of release 2.0, with the same places and changes, and the catch
-stays 27 of 30 and 19 of 20 (r15).
+drawn again as mutant 108. On the RTL of release 2.0 the draw gives the
+same four survivors with release 1.1's numbers, 4, 22, 29 and 108, and the
+catch stays 27 of 30 and 19 of 20 (r16). The first form of the row index
+copies had moved the draw by one, to 5, 23, 30 and 108 (r15).
 
 .. list-table::
    :header-rows: 1
@@ -277,17 +277,17 @@ stays 27 of 30 and 19 of 20 (r15).
    * - Mutant
      - Place and change
      - Answer
-   * - 5
+   * - 4
      - ``rtl/pwc_norm.sv`` line 107, bit 1 of ``a ^ b`` stuck at 1 in the
        first adder of level 2 of the squarer of element 3.
      - None possible, the mutant is equivalent (Section 4.2).
        ``tests/faults/norm_offset.patch`` copies it.
-   * - 23
+   * - 22
      - ``rtl/pwc_seq.sv`` line 747, ``work_loaded[0]`` stuck at 1 in the
        engine gate enable ``u_seq.busy``.
      - ``check-gates`` fails idle and scan_release for ``engine_clk`` with
        ``tests/faults/gate_engine_busy.patch``.
-   * - 30
+   * - 29
      - ``rtl/pwc_pivot.sv`` line 175, ``q2_last[18]`` stuck at 0.
      - None possible, the mutant is equivalent (Section 4.3).
        ``tests/faults/q2_diag_imag.patch`` copies it.
@@ -305,7 +305,7 @@ copies mutant 14 of release 1.0 (``scan_en`` inverted at the SE pin of
 4.1 Clock-gate survivors
 ------------------------
 
-Mutants 23 and 108 (and 14 and 107 of release 1.0) leave a gate open while
+Mutants 22 and 108 (and 14 and 107 of release 1.0) leave a gate open while
 its unit is idle, and mutant 14 also keeps the FIFO gate closed with
 ``scan_en`` at 1. The gated clocks
 reach no port, and the sign-off bench must not look inside the design, so
@@ -315,7 +315,7 @@ repository root), and its first lines name the mutant. The mutant at the SE
 pin of ``u_outfifo_icg`` is copied as an inverted ``scan_en`` on that one
 instance in ``rtl/pwc.sv``, because ``pwc_icg`` serves all three gates.
 
-4.2 Mutant 5
+4.2 Mutant 4
 ------------
 
 The adder takes three vectors of level 1, the sum and the carry of squarer
@@ -338,7 +338,7 @@ comparison and every selection is unchanged. The norm feeds no other logic
 and no register of Emersonite-PWC Interface, Section 5. No input sequence
 can show the mutant, and it stays a survivor.
 
-4.3 Mutant 30
+4.3 Mutant 29
 -------------
 
 ``q2_last`` holds Q2[2][2], element 18 of column 2 after its scaling pass,

@@ -294,6 +294,73 @@ proc balance {net depth} {
   }
 }
 
+# The builder balances its branches with delay buffers (delaybuf_*) on its
+# own estimate, before the leaf buffers move. The moves lay the long wires
+# on the nets above the leaves, so the pivot pairs' gated subtrees, behind
+# five of the builder's delay buffers, arrived 22 to 29 ps after the mean
+# register at this stage and up to 353 ps at SS after routing (r16). A
+# builder delay buffer whose registers arrive on average later than the
+# mean of all registers by at least TRIM_FRACTION of its own delay comes
+# out, the one with the most registers first, and the timing is estimated
+# again before the next. Early branches get delay from the balance below.
+proc register_mean {} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction==input"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[get_property $pin is_clock] && abs($arrival) < 1e6} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+
+proc remove_tree_buffer {inst} {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+
+set trimmed 0
+for {set round 0} {$round < 40} {incr round} {
+  set mean [register_mean]
+  set best NULL
+  set best_count 0
+  set best_late 0.0
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} continue
+    set sinks [clock_sinks [$inst findITerm A]]
+    if {![llength $sinks]} continue
+    set delay [expr {[get_property [sta_pin [$inst findITerm Y]] arrival_max_rise] -
+                     [get_property [sta_pin [$inst findITerm A]] arrival_max_rise]}]
+    set late [expr {[mean_arrival $sinks] - $mean}]
+    if {$late >= $::env(CTS_TRIM_FRACTION) * $delay && [llength $sinks] > $best_count} {
+      set best $inst
+      set best_count [llength $sinks]
+      set best_late $late
+    }
+  }
+  if {$best eq "NULL"} break
+  puts [format "cts: %s removed, its %d sinks %.0f ps after the mean register (%.0f ps)" \
+    [$best getName] $best_count $best_late $mean]
+  remove_tree_buffer $best
+  incr trimmed
+  estimate_parasitics -placement
+}
+puts "cts: $trimmed of the builder's delay buffers removed"
+
 balance [[$block findBTerm clk] getNet] $::env(CTS_BALANCE_DEPTH)
 
 # ----------------------------------------------------------------------------

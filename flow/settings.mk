@@ -155,11 +155,17 @@ export CTS_BALANCE_DEPTH := 2
 # move there after the build. The builder leaves some 20 to 34 um away.
 export LEAF_MOVE_DISTANCE := 10
 
+# A delay buffer of the builder comes out after the leaf move when its
+# registers arrive later than the mean register by this fraction of its
+# own delay (about 20 ps at SS): three quarters, so that a removal never
+# leaves its branch earlier than the mean by more than a quarter of a buffer.
+export CTS_TRIM_FRACTION := 0.75
+
 export HOLD_MARGIN       := 12
 export CTS_SETUP_MARGIN  := 10
 
 CTS_SETTINGS := CTS_BUFFERS CTS_ROOT_BUFFER CTS_WIRE_LAYER CTS_SINK_CLUSTER CTS_SINK_DIAMETER CTS_MACRO_BUFFER \
-  CTS_DELAY_BUFFER CTS_DELAY_STEP CTS_BALANCE_DEPTH LEAF_MOVE_DISTANCE \
+  CTS_DELAY_BUFFER CTS_DELAY_STEP CTS_BALANCE_DEPTH LEAF_MOVE_DISTANCE CTS_TRIM_FRACTION \
   HOLD_MARGIN CTS_SETUP_MARGIN
 
 # ----------------------------------------------------------------------------

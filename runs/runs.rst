@@ -63,15 +63,13 @@ r15    5fdfb80   release 2.0         +17.92    0         +1.64   0          0   
                  record fails (no
                  row yet); three
                  own checks fail
-r16    a0c5963   release 2.0         -9.74     \-        -0.80   0          0      8,351        r15_development.rst
-                 development build                                                              (Section 4)
+r16    a0c5963   release 2.0         +14.48    0         +8.79   0          0      8,893        r16_development.rst,
+                 development build                                                              r16_excerpt.txt
                  of the shipped
-                 netlist: routed
-                 (slack and hold by
-                 the flow's
-                 extraction, DRC by
-                 the router, area
-                 at the floorplan),
-                 post-route repair
-                 not finished
+                 netlist, whole
+                 sign-off: record
+                 fails (no row
+                 yet); own clock
+                 check fails (353.2
+                 ps at SS)
 =====  ========  ==================  ========  ========  ======  =========  =====  ===========  ============================

@@ -40,14 +40,17 @@ loop checks, because Icarus could not elaborate that build's row select, and
 the view check, because three index copies drove no load. Commit `a0c5963`
 rewrites the select in a form Icarus elaborates, which also leaves no copy
 without a load and makes the netlist 44 um2 smaller, so the outline was
-derived again. The development build of that netlist (r16) had been routed
-but not finished when this commit was made: on the flow's extraction its
-routed block read -9.74 ps of setup and -0.80 ps of hold before the
-post-route repair, which sized six cells and added 77 hold buffers, so
-whether it reaches +5 ps at sign-off is not yet known. Its sign-off, the DRC seeds on
-its layout and the release run, one `make signoff SIGNOFF_ARGS=--record` on
-a fresh clone followed by `signoff run signoff/pwc20.toml --release`, are
-still to come (`runs/r15_development.rst`).
+derived again. The development build of that netlist (r16) met every
+target that the sign-off measures (+14.48 ps of setup at SS, 44.5 ps of
+clock-pin slew at TT, hold +8.79 ps at FF), but the own clock check failed:
+353.2 ps of insertion at SS at a pivot pair register, over the 350 ps
+limit, because the tree builder's delay buffers ahead of the pair gates had
+been chosen before the leaf buffers moved (`runs/r16_development.rst`). The
+tree stage now removes such surplus delay buffers (Specification, Section
+14.3). The development build with that change (r17), the DRC seeds on its
+layout and the release run, one `make signoff SIGNOFF_ARGS=--record` on a
+fresh clone followed by `signoff run signoff/pwc20.toml --release`, are
+still to come.
 
 Release 1.2, commit `77e2895`, is the current release and is signed off
 (run r14: SIGNOFF PASS on both configurations, every own check passing, and
@@ -134,9 +137,9 @@ load-enable muxes.
 
 ## Not judged and open
 
-- Release 2.0 is not signed off. Its development build of the shipped
-  netlist (r16), that build's sign-off and own checks, the DRC seeds on its
-  layout, the release run and `--release` are still to come. Until then the
+- Release 2.0 is not signed off. The development build of the shipped
+  netlist with the tree-stage fix (r17), the DRC seeds on its layout, the
+  release run and `--release` are still to come. Until then the
   figures above come from r15, whose netlist differs.
 - Own checks of r15: `check-x` and `check-loop` failed (Icarus could not
   elaborate r15's row select) and `check-views` failed (three index copies
