@@ -455,22 +455,24 @@ P4        signoff slack, ``make paths``          hold +5.16 ps at FF, the worst 
 P5        review of the documents                documents brought to release 1.1
                                                  (r12)
 A1        ``make test``                          configuration validated; CI rehearsal
-                                                 passed at ``014365d`` and ``a0c5963``
+                                                 passed at ``014365d``, ``a0c5963`` and
+                                                 ``806baf0``
 A2        ci-flow, ``make check-util``           item off the pending list, check passes
-                                                 (r15)
+                                                 at 53.95% (r18)
 A3        floorplan stage log                    outline derived with no outline set, for
-                                                 r15's netlist and again for r16's
-A4        signoff slack, route and ECO logs      +8.06 ps after repair at global route,
-                                                 +17.92 ps at sign-off (r15)
-A5        tree stage log, signoff clocks,        62 leaf buffers moved, 2 left in place;
-          ``make check-clock``                   clocks and electrical pass, skew 56.0 ps
-                                                 at SS (r15)
-A6        signoff clocks, ``clock_slew_ps``      42.1 ps at a lane register, the reset
-                                                 synchronizer no longer the worst (r15)
+                                                 r15's netlist and again for r16's,
+                                                 which r18 ships
+A4        signoff slack, route and ECO logs      +8.62 ps after repair at global route,
+                                                 +17.97 ps at sign-off (r18)
+A5        tree stage log, signoff clocks,        57 leaf buffers moved; insertion 353.2
+          ``make check-clock``                   ps at SS on r16, 339.6 ps once the
+                                                 surplus delay buffers were removed,
+                                                 skew 51.6 ps (r18)
+A6        signoff clocks, ``clock_slew_ps``      43.8 ps at a lane register, the reset
+                                                 synchronizer no longer the worst (r18)
 A7        global route log, congestion report    no overflow after three extra
-                                                 iterations, M2 at 47.04%, 0.15% of
-                                                 GCells over 90% (r15)
-A8        ``make check-pins``, ci-flow           all 263 pins in order (r15, r16); seen
-                                                 to fail with 63 differences on the
+                                                 iterations, M2 at 47.89% (r18)
+A8        ``make check-pins``, ci-flow           all 263 pins in order (r15, r16, r18);
+                                                 seen to fail with 63 differences on the
                                                  trial placement
 ========  =====================================  ========================================

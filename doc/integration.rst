@@ -24,21 +24,16 @@ pins, AHB-Lite select and interrupt.
 
 Release 2.0 keeps the design of release 1.2, the clock gates of release 1.1
 included, registers the row index once per lane and select group, and
-reaches release 1.2's margins in its own flow stages (Specification,
-Section 14). Its release run has not been made yet, and the README says
-what is signed off. Sections 1 and 3 give release 2.0's outline and pins.
-Sections 2, 4 to 7 still give the views and figures of release 1.2 (commit
-``77e2895``, run r14), the current release on the outline of release 1.x,
-until release 2.0's release run replaces them. The figures of release
-2.0's first development build are in the run record r15.
+reaches release 1.2's margins in its own flow stages (Specification, Section
+14). Sections 2 and 4 to 7 give the views and figures of its release run
+r18 (commit ``806baf0``), whose final database equals that of the
+development build r17.
 
 2 Views
 =======
 
-In release 1.2, ``make eco12-views`` built the views below into
-``build/eco12/views/`` from the ECO's final database (run r14). In this
-commit ``make views`` builds release 2.0's into ``build/pwc/views/`` in the
-same way.
+``make views`` builds the views below into ``build/pwc/views/`` from
+release 2.0's final database (run r18).
 
 =================  =============================  =============================
 View               Content                        Made by
@@ -73,9 +68,9 @@ standard-cell libraries and the typical SRAM views loaded, from
 loaded the FF model would take the SS clock-to-output. The model writer sets
 the port delays, port loads and derates aside, so the models carry no derate
 and no clock uncertainty, and their arcs assume ideal edges at the inputs.
-The chip's analysis must apply its own derates and uncertainty to them. The clock-to-output tables are indexed
-by the total load on the block's output driver, and setup and hold are
-scalars.
+The chip's analysis must apply its own derates and uncertainty to them. The
+clock-to-output tables are indexed by the total load on the block's output
+driver, and setup and hold are scalars.
 
 2.1 Timing models against the block
 -----------------------------------
@@ -87,80 +82,88 @@ the model writer sees the block, without derates, clock uncertainty or input
 slew. Setup and hold are those of the worst path from the port with a zero
 input delay at the rising clock edge. The clock-to-output is the arrival at
 the port, and the model is read at the total load on the block's output
-driver, which is the 5 fF port load of the constraints and the wire (5.28 fF
-at ``m_axis_tvalid``, 6.10 fF at ``hrdata[0]``). An arc fails if model and
-block differ by more than 2 ps. The result on the r14 build (the ECO's views)
-is given below in
+driver, which is the 5 fF port load of the constraints and the wire (5.27 fF
+at ``m_axis_tvalid``, 5.39 fF at ``hrdata[0]``). An arc fails if model and
+block differ by more than 2 ps. The results of run r18 are given below in
 ps, for a rising and a falling edge at the port.
 
 =============================  ====  ========  ========  ========  ========
 Arc                            Port  SS model  SS block  FF model  FF block
 =============================  ====  ========  ========  ========  ========
-``clk`` to ``m_axis_tvalid``   rise  532.01    532.23    295.73    295.96
-``clk`` to ``m_axis_tvalid``   fall  523.71    523.91    295.70    295.90
-``hclk`` to ``hrdata[0]``      rise  592.93    593.34    295.21    295.62
-``hclk`` to ``hrdata[0]``      fall  585.27    585.64    287.46    287.82
-``s_axis_tvalid`` setup        rise  91.06     91.06     12.88     12.88
-``s_axis_tvalid`` setup        fall  65.75     65.75     13.83     13.83
-``s_axis_tvalid`` hold         rise  150.73    150.73    112.14    112.14
-``s_axis_tvalid`` hold         fall  174.81    174.81    120.06    120.06
-``hsel`` setup                 rise  104.69    104.69    41.63     41.63
-``hsel`` setup                 fall  86.67     86.67     31.20     31.20
-``hsel`` hold                  rise  -26.76    -26.76    -5.58     -5.58
-``hsel`` hold                  fall  -1.63     -1.63     8.85      8.85
+``clk`` to ``m_axis_tvalid``   rise  558.71    558.93    310.34    310.57
+``clk`` to ``m_axis_tvalid``   fall  550.07    550.27    309.55    309.75
+``hclk`` to ``hrdata[0]``      rise  535.75    536.20    267.62    268.06
+``hclk`` to ``hrdata[0]``      fall  551.45    551.84    272.70    273.08
+``s_axis_tvalid`` setup        rise  93.28     93.28     11.89     11.89
+``s_axis_tvalid`` setup        fall  50.88     50.88     -5.72     -5.72
+``s_axis_tvalid`` hold         rise  195.48    195.48    132.21    132.21
+``s_axis_tvalid`` hold         fall  212.78    212.78    138.37    138.37
+``hsel`` setup                 rise  62.48     62.48     22.90     22.90
+``hsel`` setup                 fall  39.89     39.89     9.51      9.51
+``hsel`` hold                  rise  17.81     17.81     15.92     15.92
+``hsel`` hold                  fall  20.90     20.90     18.86     18.86
 =============================  ====  ========  ========  ========  ========
 
-The clock-to-output agrees within 0.41 ps and setup and hold within 0.01 ps
-at both corners. The other items of the check passed as well. Both models
-have all 263 ports of the netlist's top with their directions, the FF model
-is faster than the SS model by at least 129.7 ps in every entry of the 260
-clock-to-output tables, and ``pwc.lef`` has the die size of the database
-(157.086 x 104.760 um) and all 265 of its ports. No port arc of either model
-passes through an SRAM. The outputs are driven from flops. On the database of
-r09 a separate timing run found that the one input path into an SRAM, from
-``m_axis_tready`` to the read enable of the FIFO SRAM, is not the worst of
-its port at either corner. That run has not been repeated on the layouts of
-r12 and r14.
+At both corners the models' clock-to-output lies 0.20 to 0.44 ps below the
+block's, the most at the rising edge of ``hrdata[0]``, and setup and hold
+agree to the 0.01 ps that the check reports. The other items of the check
+passed as well. Both models have all 263 ports of the netlist's top with
+their directions, and each SPEF has parasitics for every driver except the
+unloaded input ``htrans[0]``. The FF model is faster than the SS model by at
+least 122.0 ps in every entry of the 260 clock-to-output tables, the least
+in the falling table of ``hresp``. ``pwc.lef`` has the die size of the
+database (155.034 x 103.41 um) and all 265 of its ports. No port arc of
+either model passes through an SRAM. The outputs are driven from flops. On
+the database of r09 a separate timing run found that the one input path
+into an SRAM, from ``m_axis_tready`` to the read enable of the FIFO SRAM, is
+not the worst of its port at either corner. That run has not been repeated
+on the layouts of r12, r14 and r18.
 
 2.2 Vt mix and clock tree
 -------------------------
 
-The Vt mix and the clock tree of the routed block of release 1.2 are
-summarized below (run r14, ``make check-vt`` and ``make check-clock`` on the
-ECO's layout). The clock figures are from
-the extracted layout without derates. The clock check also counts the buffer
-levels.
+The Vt mix and the clock tree of release 2.0's routed block are summarized
+below (run r18, ``make check-vt`` and ``make check-clock`` on the final
+database). The clock figures are from the extracted layout without derates.
+The clock check also counts the buffer levels.
 
 ==========================  =================================================
 Figure                      Value
 ==========================  =================================================
-Standard cells              46,964 without taps and fill: 45,310 RVT (96.5%),
-                            1,654 LVT (3.5%), no SLVT
-Clock tree                  363 LVT buffers and inverters from the ``clk``
+Standard cells              47,481 besides taps, fill and decaps, of which
+                            45,359 RVT (95.5%) and 2,122 LVT (4.5%), no SLVT
+Clock tree                  366 LVT buffers and inverters from the ``clk``
                             pin, no RVT or SLVT in the tree, 32 clock gates,
                             at most 30 loads on a net
-Levels                      8 to 13 buffers and inverters from the ``clk``
-                            pin to the 4,713 register clock pins, through at
-                            most one clock gate, and 9 buffer levels and one
-                            clock gate to each SRAM clock pin
-Insertion delay at SS       269.3 to 317.1 ps at the registers, mean 298.0
-                            ps over all 4,721 sinks, skew 47.8 ps
-Insertion delay at FF       171.4 to 207.5 ps at the registers, mean 191.0
-                            ps over all sinks, skew 36.1 ps
-Clock-pin slew at TT        42.1 ps at most (limit 60 ps, release 1.2 target
-                            45 ps), at ``u_rst_sync.stage[0]`` (sign-off);
-                            56.9 ps in release 1.1
-Port registers at SS        intake -27.0 to +10.0 ps, weights -8.3 to +4.5
-                            ps from the mean arrival
+Levels                      8 to 14 buffers and inverters from the ``clk``
+                            pin to the 4,747 register clock pins, through at
+                            most one clock gate, and 9 or 10 buffer levels
+                            and one clock gate to each SRAM clock pin
+Insertion delay at SS       288.0 to 339.6 ps at the registers, mean 307.1
+                            ps over all 4,755 sinks, skew 51.6 ps
+Insertion delay at FF       180.5 to 219.7 ps at the registers, mean 195.2
+                            ps over all sinks, skew 39.2 ps
+Clock-pin slew at TT        43.8 ps at most (limit 60 ps, release 2.0
+                            target 45 ps), at the lane register
+                            ``g_lane[1].u_lane.sum_re[72]`` (sign-off).
+                            Release 1.2 had 42.1 ps, at
+                            ``u_rst_sync.stage[0]`` (r14).
+Port registers at SS        152 intake registers at -16.7 to +17.6 ps and
+                            106 weight registers at -3.4 to +12.6 ps from
+                            the mean arrival
+Port registers at FF        intake at -11.9 to +8.6 ps, weights at -5.7 to
+                            +4.9 ps from the mean arrival
 ==========================  =================================================
 
-The sign-off measures the port registers on its own parasitics and puts all
-of them within 27.7 ps of its mean clock arrival at SS (limit 47.2 ps, r14).
+The sign-off measures the 273 port registers of ``clk`` on its own
+parasitics and puts all of them within 18.4 ps of its mean clock arrival at
+SS (limit 47.2 ps, r18).
 
 Each SRAM clock pin is driven by a BUFx8 clock buffer behind the pin's own
 clock gate, and the gate hangs on the register tree at the end of a buffer
-chain that brings the pin to the mean register arrival. The arrivals are
-given below (run r14). They are estimates, because the load of each SRAM
+chain that the tree stage sizes to bring the pin to the mean register
+arrival on its placement estimate. The arrivals on the routed block are
+given below (run r18). They are estimates, because the load of each SRAM
 clock pin comes from the macro's typical view. Every pin lies inside the
 span of the register arrivals at both corners, so the skew over all sinks is
 that of the registers.
@@ -168,24 +171,23 @@ that of the registers.
 ==============================  ======  ================  ================
 Pin                             Levels  Arrival at SS     Arrival at FF
 ==============================  ======  ================  ================
-``u_intake_ram0.u_macro/clk``   9       298.9 ps          187.1 ps
-``u_intake_ram1.u_macro/clk``   9       297.0 ps          184.1 ps
-``u_wfifo_ram.u_macro/wclk``    9       298.0 ps          185.4 ps
-``u_wfifo_ram.u_macro/rclk``    9       298.8 ps          185.9 ps
-``u_work_ram0.u_macro/wclk``    9       298.1 ps          184.9 ps
-``u_work_ram0.u_macro/rclk``    9       297.9 ps          184.8 ps
-``u_work_ram1.u_macro/wclk``    9       299.3 ps          184.9 ps
-``u_work_ram1.u_macro/rclk``    9       300.9 ps          185.7 ps
+``u_intake_ram0.u_macro/clk``   9       289.0 ps          181.4 ps
+``u_intake_ram1.u_macro/clk``   9       295.6 ps          185.1 ps
+``u_wfifo_ram.u_macro/wclk``    10      310.0 ps          192.5 ps
+``u_wfifo_ram.u_macro/rclk``    10      310.4 ps          192.7 ps
+``u_work_ram0.u_macro/wclk``    10      293.7 ps          181.6 ps
+``u_work_ram0.u_macro/rclk``    10      293.8 ps          181.7 ps
+``u_work_ram1.u_macro/wclk``    10      315.6 ps          188.9 ps
+``u_work_ram1.u_macro/rclk``    10      315.8 ps          189.1 ps
 ==============================  ======  ================  ================
 
-The pins arrive -1.1 to +2.9 ps from the mean at SS and -6.9 to -3.9 ps from
-it at FF. Timing at the SRAM pins rests on their typical views, which the
-sign-off derates by 10%, so the SRAM read data paths are estimates. The
-block's worst hold slack does not end at an SRAM. It is +5.11 ps at FF in
-the ``shift`` mode, on the scan path from ``u_cdc.holding[12]`` into
-``u_cdc.g_event[1].pending[0]``, and +5.65 ps in ``func``, on a scan path
-from ``u_pivot.g_pair[6].stored[4]`` into ``u_seq.copy_data2[21]`` (r14,
-sign-off).
+The pins arrive -18.0 to +8.8 ps from the mean at SS and -13.8 to -2.5 ps
+from it at FF. Timing at the SRAM pins rests on their typical views, which
+the sign-off derates by 10%, so the SRAM read data paths are estimates. The
+block's worst hold slack does not end at an SRAM. It is +1.12 ps at FF in
+the ``shift`` mode and +2.31 ps in ``func``, both on the path from
+``scan_in[1]`` through the port's input buffer into the SI pin of
+``g_lane[1].u_lane.rows_re[79]`` (r18, sign-off).
 
 3 Pins
 ======
@@ -229,9 +231,9 @@ The chip must deliver the clocks and resets below.
 Pin            Requirement
 =============  ================================================================
 ``clk``        1.06 GHz (943 ps) from the clock spine at the southwest corner,
-               100 MHz in scan shift. The block's own tree adds 269 to
-               317 ps of insertion delay at SS and 171 to 208 ps at FF
-               to its registers (r14), which its Liberty models
+               100 MHz in scan shift. The block's own tree adds 288 to
+               340 ps of insertion delay at SS and 181 to 220 ps at FF
+               to its registers (r18), which its Liberty models
                include.
 ``hclk``       400 MHz from the AHB-Lite fabric. It needs no phase relation to
                ``clk``.
@@ -260,16 +262,35 @@ integration must add it on top when it checks the chip. The limit is shared
 out between the levels by chip integration, which owns the split. The
 block's power includes a budget of 1.8 mW for each of its two 256x64 SRAM
 macros and 1.4 mW for each of its three 128x64 macros on top of their typical
-Liberty power. On the sign-off workload the block draws an estimated 33.5 mW
-at TT, of which 15.0 mW is in the SRAMs with their 7.8 mW of budget (r14,
-as in release 1.1's r12).
-Release 1.0 drew 51.1 mW on the same workload (r10). At the workload's power
-the estimated worst static drop is 0.98% on VDD and 0.90% on VSS (6.85 mV
-and 6.31 mV), both at the clock buffer ``clkbuf_leaf_80_engine_clk`` near
-(73.5, 20.8) um (r14). Both are estimates, because the SRAM power comes from
-the typical views and the budget. The M9 supply pins are nine VDD/VSS strap
-pairs, VDD to the west of each pair, one pair over each SRAM column and no
-two pairs more than 21.6 um apart (Emersonite-PWC Specification, Section 9).
+Liberty power. On the sign-off workload the block draws an estimated
+33.79 mW at TT, split as below (run r18). Release 1.0 drew 51.1 mW on the
+same workload (r10).
+
+==========================================  ==========
+Group                                       Power (mW)
+==========================================  ==========
+Clock network                               3.18
+Registers                                   6.11
+Combinational logic                         9.54
+SRAM macros, with their 7.80 mW of budget   14.97
+Total                                       33.79
+==========================================  ==========
+
+At the workload's power the estimated worst static drop on each rail is
+given below (run r18). Both rails are worst at the same clock buffer. The
+figures are estimates, because the SRAM power comes from the typical views
+and the budget.
+
+====  ========  =========  =============================  ================
+Rail  Drop (%)  Drop (mV)  Cell                           Location (um)
+====  ========  =========  =============================  ================
+VDD   1.24      8.70       ``clkbuf_leaf_81_engine_clk``  (72.576, 21.870)
+VSS   1.18      8.29       ``clkbuf_leaf_81_engine_clk``  (72.576, 22.140)
+====  ========  =========  =============================  ================
+
+The M9 supply pins are nine VDD/VSS strap pairs, VDD to the west of each
+pair, one pair over each SRAM column and no two pairs more than 21.6 um apart
+(Emersonite-PWC Specification, Section 9).
 
 6 Test
 ======
@@ -279,13 +300,13 @@ in functional operation and 1 for scan, where it clocks the fabric domain
 from ``clk`` and bypasses the core reset synchronizer. ``scan_en`` is 0 in
 functional operation and enables shifting in test. The block has eight scan
 chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, balanced within 10%, which
-shift at 100 MHz on ``clk``. In the final netlist the chains hold 610 to 611
-flops each (r14). Every scan flop inverts the data shifted through it, so a
-chain of odd length delivers its pattern inverted, and the chip's test
-program must allow for each chain's parity. Chains 3 and 7 hold 611 flops and
-deliver their pattern inverted, and the other six hold 610 and deliver it
-true. In functional operation ``scan_in`` may be tied to
-any value and ``scan_out`` left unconnected.
+shift at 100 MHz on ``clk``. Every scan flop inverts the data shifted
+through it, so a chain of odd length delivers its pattern inverted, and the
+chip's test program must allow for each chain's parity. In the final
+netlist of run r18, chains 1, 3, 5 and 7 hold 615 flops and deliver their
+pattern inverted, and chains 0, 2, 4 and 6 hold 614 and deliver it true. In
+functional operation ``scan_in`` may be tied to any value and ``scan_out``
+left unconnected.
 
 7 Two instances
 ===============

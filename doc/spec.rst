@@ -46,8 +46,9 @@ of both layouts in one ``make signoff`` from a clean checkout (r14).
 Release 2.0 is a derivative of release 1.2 on an outline sized again for its
 own netlist, with the row index registered once per lane and select group
 and release 1.2's margins reached in its own flow stages (Section 14). It
-is in development and has not been released. Each measured figure in this
-document names its run (r01 to r16, recorded in ``runs/``). Figures marked planned have
+passed the whole sign-off in one ``make signoff`` from a clean checkout
+(r18). Each measured figure in this document names its run (r01 to r18,
+recorded in ``runs/``). Figures marked planned have
 not been measured yet, and figures that rest on the typical-only SRAM models
 are estimates. Ports, registers and their timing are specified in
 Emersonite-PWC Interface.
@@ -700,35 +701,33 @@ arrive at the mean register arrival. A buffer at the
 ``clk`` pin drives the wire to the root.
 
 Insertion delay must be at most 350 ps and skew at most 80 ps at both SS and
-FF, over every sink. The routed block of release 1.2 meets both, as given
-below (r14, own check on the extracted layout without derates; release 1.1,
-r12, had 316.8 and 47.9 ps at SS, 207.1 and 36.0 ps at FF). The tree has
-363 buffers and inverters, all LVT, and 32 clock gates, and no net drives
-more than 30 loads. The release 1.2 ECO moved the leaf buffers of pivot
-pair gates 4 and 5 next to their registers (Section 13), which cut the
-clock-pin slew at TT from 56.9 ps (r12) to 42.1 ps (r14), now at the reset
-synchronizer. In release 2.0 the tree stage itself moves every leaf buffer
-that stands more than 10 um from the centre of its registers to that centre
-(Section 14.3). On the first development build (r15) the tree has 362
-buffers and inverters and 32 gates, with 271.5 to 327.5 ps of insertion and
-56.0 ps of skew at SS and 172.8 to 214.8 ps and 42.1 ps at FF, and the worst
-clock pin at TT sees 42.1 ps.
+FF, over every sink. The routed block of release 2.0 meets both, as given
+below (r18, own check on the extracted layout without derates; release 1.2,
+r14, had 269.3 to 317.1 and 47.8 ps at SS, 171.4 to 207.5 and 36.1 ps at
+FF). The tree has 366 buffers and inverters, all LVT, and 32 clock gates,
+and no net drives more than 30 loads. The release 1.2 ECO moved the leaf
+buffers of pivot pair gates 4 and 5 next to their registers (Section 13),
+which cut the clock-pin slew at TT from 56.9 ps (r12) to 42.1 ps (r14). In
+release 2.0 the tree stage itself moves every leaf buffer that stands more
+than 10 um from the centre of its registers to that centre, and then
+removes the builder's delay buffers that the move made surplus (Section
+14.3). The worst clock pin at TT sees 43.8 ps, at a lane register (r18).
 
 ======  ==========================  ==========
 Corner  Insertion delay (ps)        Skew (ps)
 ======  ==========================  ==========
-SS      269.3 to 317.1              47.8
-FF      171.4 to 207.5              36.1
+SS      288.0 to 339.6              51.6
+FF      180.5 to 219.7              39.2
 ======  ==========================  ==========
 
-The eight SRAM clock pins arrive -1.1 to +2.9 ps from the mean arrival at SS
-and -6.9 to -3.9 ps from it at FF, inside the span of the registers (r14,
-estimates, because each pin's load comes from the typical view). The port
-registers lie -27.0 to +10.0 ps (intake) and -8.3 to +4.5 ps (weights) from
-the mean arrival at SS. The sign-off, which times the tree on its own
-parasitics, finds every port register within 27.7 ps of its mean arrival at
-SS (limit 47.2 ps, r14). Timing figures of earlier sections that name r02
-were taken with ideal clocks.
+The eight SRAM clock pins arrive -18.0 to +8.8 ps from the mean arrival at
+SS and -13.8 to -2.5 ps from it at FF, inside the span of the registers
+(r18, estimates, because each pin's load comes from the typical view). The
+port registers lie -16.7 to +17.6 ps (intake) and -3.4 to +12.6 ps
+(weights) from the mean arrival at SS. The sign-off, which times the tree
+on its own parasitics, finds every port register within 18.4 ps of its
+mean arrival at SS (limit 47.2 ps, r18). Timing figures of earlier sections
+that name r02 were taken with ideal clocks.
 
 9 Power grid and threshold voltage
 ==================================
@@ -747,26 +746,27 @@ and 151.82 um in release 1.x, and at x = 9.44, 21.81, 34.17, 49.93, 65.69,
 86.71, 107.73, 128.74 and 149.76 um on the outline of release 2.0 (r16). It
 stops if a rail misses an SRAM or an edge. Static IR drop
 must be at most 3% on each rail (Section 11.4). The whole sign-off of
-release 1.2 found 0.98% on VDD and 0.90% on VSS (6.85 mV and 6.31 mV), both
-at the clock buffer ``clkbuf_leaf_80_engine_clk`` near (73.5, 20.8) um, at
-the power of the workload (r14, as in r12). The drop is an estimate, because that power
-rests in part on the typical-only SRAM views. Release 1.0 found 2.11% and
-1.79% at the FIFO SRAM (r10).
+release 2.0 found 1.24% on VDD and 1.18% on VSS (8.70 mV and 8.29 mV), both
+at the clock buffer ``clkbuf_leaf_81_engine_clk`` near (72.6, 21.9) um, at
+the power of the workload (r18). Release 1.2 found 0.98% and 0.90% at the
+same part of the engine's tree on its wider die (r14). The drop is an
+estimate, because that power rests in part on the typical-only SRAM views.
+Release 1.0 found 2.11% and 1.79% at the FIFO SRAM (r10).
 
 Flops are RVT. Logic is mapped to RVT and LVT, and SLVT is used only where the
 fixed loop needs it. The final netlist must hold at least 35% RVT and at most 25% SLVT by standard-cell
 count, not counting tap, fill and decap cells. The SLVT cap and the loop
 compete, so the Vt count is taken on each placed netlist. The count of the
-final netlist of release 1.2 is given below (r14); the ECO moved four cells
-from RVT to LVT (release 1.1, r12: 45,314 RVT and 1,650 LVT).
+final netlist of release 2.0 is given below (r18). Release 1.2 had 45,310
+RVT and 1,654 LVT cells (r14).
 
 ==========  =======  ======
 Vt          Cells    Share
 ==========  =======  ======
-RVT         45,310   96.5%
-LVT         1,654    3.5%
+RVT         45,359   95.5%
+LVT         2,122    4.5%
 SLVT        0        0.0%
-total       46,964
+total       47,481
 ==========  =======  ======
 
 No SLVT was needed. The LVT cells are the clock tree and the cells that
@@ -1209,16 +1209,16 @@ clear its markers.
 13.3 Result
 -----------
 
-============================  ================  ================
-Figure                        Release 1.1 (r12) Release 1.2 (r14)
-============================  ================  ================
-Setup slack at SS, func       +0.56 ps          +12.64 ps
-Hold slack at FF, func/shift  +5.81/+5.16 ps    +5.65/+5.11 ps
-Clock-pin slew at TT          56.9 ps           42.1 ps
-Power at TT, workload         33.49 mW          33.49 mW
-Cells resized / moved / added \-                5 / 2 / 0
-Nets with new wires           \-                97
-============================  ================  ================
+=============================  ==================  ==================
+Figure                         Release 1.1 (r12)   Release 1.2 (r14)
+=============================  ==================  ==================
+Setup slack at SS, func        +0.56 ps            +12.64 ps
+Hold slack at FF, func/shift   +5.81/+5.16 ps      +5.65/+5.11 ps
+Clock-pin slew at TT           56.9 ps             42.1 ps
+Power at TT, workload          33.49 mW            33.49 mW
+Cells resized / moved / added  \-                  5 / 2 / 0
+Nets with new wires            \-                  97
+=============================  ==================  ==================
 
 The worst setup path is now a lane's write-back path from
 ``g_lane[1].u_lane.x[10]`` into ``rows_re[16]`` (+12.64 ps); the row select
@@ -1228,7 +1228,7 @@ check holds ports, pins, their order, the outline, the logic, the placement
 and the clock tree to release 1.1's but for the two moved buffers.
 
 14 Derivative on a recovered outline (release 2.0)
-=================================================
+==================================================
 
 Release 1.1's clock gates took the load-enable muxes of 20 register banks
 out of the netlist after the outline had been fixed, so the cells after the
@@ -1341,33 +1341,34 @@ The route pass of the repair stage therefore clears every wire and routes
 the block again from the guides, which the repair passes keep up to date.
 It takes about 38 min and fails on any router marker or antenna violation.
 
-14.6 Development result
------------------------
+14.6 Result
+-----------
 
 The first development build (r15) met every target that the sign-off
-measures, with the figures below against release 1.2. Its own four-state
-and loop checks failed, because Icarus could not elaborate that build's
-form of the group select, and so did the view check, because three index
-copies drove no load and had no parasitics. Icarus elaborates the form of
-r16, on whose RTL both checks pass, and its floorplan has no index copy
-without a load. With it the netlist and the outline changed, so r15's
-layout does not ship and its figures stand in for release 2.0's only until
-r16 is signed off.
+measures, but its own four-state and loop checks failed, because Icarus
+could not elaborate that build's form of the group select, and so did the
+view check, because three index copies drove no load. The form of the
+shipped RTL selects the same bits, is 44 um2 smaller and leaves no copy
+without a load. Its first build (r16) met every sign-off target, but the
+own clock check read 353.2 ps of insertion at SS (Section 14.3). With the
+surplus delay buffers removed, the development build r17 met every target,
+and the release run r18 built the same layout from an empty folder. The
+figures of release 2.0 are given below against release 1.2.
 
-=================================  ================  =================
-Figure                             Release 1.2 (r14) r15 (development)
-=================================  ================  =================
-Setup slack at SS, func            +12.64 ps         +17.92 ps
-Worst path from the row index      \-                +51.35 ps
-Hold slack at FF, func and shift   +5.65, +5.11 ps   +1.64 ps
-Clock-pin slew at TT               42.1 ps           42.1 ps
-Power at TT, workload              33.49 mW          33.56 mW
-Static drop, VDD and VSS           0.98%, 0.90%      1.01%, 1.00%
-Insertion and skew at SS (own)     317.1, 47.8 ps    327.5, 56.0 ps
-Wire length                        223,105 um        224,397 um
-=================================  ================  =================
+=================================  ==================  ==================
+Figure                             Release 1.2 (r14)   Release 2.0 (r18)
+=================================  ==================  ==================
+Setup slack at SS, func            +12.64 ps           +17.97 ps
+Worst path from the row index      +0.56 ps (r12)      +180.92 ps
+Hold slack at FF, func and shift   +5.65, +5.11 ps     +2.31, +1.12 ps
+Clock-pin slew at TT               42.1 ps             43.8 ps
+Power at TT, workload              33.49 mW            33.79 mW
+Static drop, VDD and VSS           0.98%, 0.90%        1.24%, 1.18%
+Insertion and skew at SS (own)     317.1, 47.8 ps      339.6, 51.6 ps
+Wire length                        223,105 um          225,687 um
+=================================  ==================  ==================
 
-The worst clock pin of r15 is a lane register, and the reset synchronizer
-is no longer among the worst. The hold margin at FF is thin, on the FIFO
-SRAM's write data, since the post-route repair mends hold only where it is
-negative.
+The worst clock pin is a lane register, and the reset synchronizer is no
+longer among the worst. The hold margin at FF is thin, on ``scan_in[1]``
+into a scan flop's SI pin, because the post-route repair mends hold only
+where it is negative and found +1.49 ps there before its final reroute.

@@ -114,16 +114,16 @@ flow's parasitics (arrival at the input of the next stage)::
 Grouped by clock gate, the sinks' arrivals at SS and the number of the
 builder's delay buffers (``delaybuf_*``) on their path:
 
-==========================  ======  =================  ==============
-Gate                        Sinks   Mean / latest ps   Delay buffers
-==========================  ======  =================  ==============
-engine                      2750    304.2 / 325.4      0
-select                      572     301.0 / 305.0      2
-pivot pairs 0 to 9          64 each 330.4 to 341.8 /   5
-                                    333.2 to 353.2
-pivot coefficients 1, 2     36 each 337.2, 336.6       6
-intake, output FIFO         86, 103 320.6, 320.2       5
-==========================  ======  =================  ==============
+==========================  ========  =================  ==============
+Gate                        Sinks     Mean / latest ps   Delay buffers
+==========================  ========  =================  ==============
+engine                      2750      304.2 / 325.4      0
+select                      572       301.0 / 305.0      2
+pivot pairs 0 to 9          64 each   330.4 to 341.8 /   5
+                                      333.2 to 353.2
+pivot coefficients 1, 2     36 each   337.2, 336.6       6
+intake, output FIFO         86, 103   320.6, 320.2       5
+==========================  ========  =================  ==============
 
 The same grouping on the tree stage's database, with the placement
 estimate, put the pair gates at a mean of 346.7 to 355.3 ps against 323.5
@@ -137,7 +137,7 @@ up to 30 um away, 51 ps and a 68 ps slew at SS. The pairs' subtrees grew by
 about 25 ps behind the five delay buffers that the builder had put ahead of
 them, and the flow's own balance step only adds delay to early branches.
 
-Fix (next commit): after the leaf move the tree stage removes a builder
+Fix (commit ``806baf0``): after the leaf move the tree stage removes a builder
 delay buffer whose registers arrive later than the mean register by at
 least three quarters of its own delay, the one with the most registers
 first, estimating again after each, before the balance step adds delay to
@@ -151,8 +151,9 @@ the development build with it.
 =======================
 
 - DRC: only seed 0 ran on this layout. Seeds 1 to 60 were cut on it to map
-  their windows, since a seed's draw depends on the seed and the die, and
-  r17 has the same die.
+  their windows ahead of the campaign on r17, which has the same die. On
+  r17 eleven of seeds 0 to 40 named one or two windows differently
+  (``r17_drc_windows.rst``).
 - Clock-pin slew at TT is 44.5 ps against the 45 ps target, at a lane
   register on a 30-load leaf net of the engine gate whose buffer's input
   slew is 49 ps at SS: met, and thin. The tree-stage fix above does not

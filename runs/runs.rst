@@ -72,4 +72,16 @@ r16    a0c5963   release 2.0         +14.48    0         +8.79   0          0   
                  yet); own clock
                  check fails (353.2
                  ps at SS)
+r17    806baf0   release 2.0         +17.97    0         +1.12   0          0      8,866        r17_development.rst,
+                 development build                                                              r17_excerpt.txt,
+                 with the tree                                                                  r17_drc_windows.rst
+                 stage fix, whole
+                 sign-off: record
+                 fails (no row
+                 yet); DRC seeds 1
+                 to 40
+r18    806baf0   release 2.0: make   +17.97    0         +1.12   0          0      8,866        r18_release.rst
+                 signoff on a fresh
+                 clone, signoff
+                 --release
 =====  ========  ==================  ========  ========  ======  =========  =====  ===========  ============================

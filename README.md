@@ -10,98 +10,84 @@ core runs at 1.06 GHz, the AHB-Lite control port at 400 MHz. The method
 follows "ASIP Design for Multiuser MIMO Broadcast Precoding", Sections II,
 III.B, III.C and IV.A.
 
-## Release 2.0, in development
+## Release 2.0
 
-Release 2.0 is a derivative of release 1.2 on a smaller outline: the same
-function, scan, modes, constraints and limits, with the die sized again at
-54% utilization for the netlist that it ships, 155.034 x 103.410 um
-(16,032 um2) against 157.086 x 104.760 um (Emersonite-PWC Specification,
-Sections 11.1 and 14). Its footprint and pin places change, so it is not a
-drop-in replacement for release 1.x. It must reach release 1.2's margins,
-+5 ps of setup slack at SS and 45 ps of clock-pin slew at TT, in its own
-flow stages, with no ECO configuration:
+Release 2.0, commit `806baf0`, is a derivative of release 1.2 on a smaller
+outline: the same function, scan, modes, constraints and limits, with the
+die sized again at 54% utilization for the netlist that it ships,
+155.034 x 103.410 um (16,032 um2) against 157.086 x 104.760 um
+(Emersonite-PWC Specification, Sections 11.1 and 14). Its footprint and pin
+places change, so it is not a drop-in replacement for release 1.x. It
+reaches release 1.2's margins, +5 ps of setup slack at SS and 45 ps of
+clock-pin slew at TT, in its own flow stages, with no ECO configuration:
 
 - The row index is registered once per lane and per 8-bit select group,
   40 flops that synthesis keeps apart, where flat synthesis had left six
   flops driving the row selects of both lanes (Specification, Section 4.1).
 - The tree stage moves every leaf clock buffer that stands more than 10 um
-  from the centre of its registers to that centre (Section 14.3).
+  from the centre of its registers to that centre, and then removes the
+  tree builder's delay buffers that the move has made surplus
+  (Section 14.3).
 - Repair at global routing and after detailed routing takes 10 and 12 ps of
   setup margin, and the post-route repair routes the block again from its
   guides (Section 14.5).
 - The floorplan keeps release 1.x's design and, through a table written
   from release 1.2's layout, its pin order on every edge (Section 14.1).
 
-**Release 2.0 is not signed off yet.** Its first development build, run r15
-at commit `5fdfb80`, met every target that the sign-off measures, with
-SIGNOFF FAIL only on `record` (a new configuration has no recorded row
-before its release run). Three of its own checks failed: the four-state and
-loop checks, because Icarus could not elaborate that build's row select, and
-the view check, because three index copies drove no load. Commit `a0c5963`
-rewrites the select in a form Icarus elaborates, which also leaves no copy
-without a load and makes the netlist 44 um2 smaller, so the outline was
-derived again. The development build of that netlist (r16) met every
-target that the sign-off measures (+14.48 ps of setup at SS, 44.5 ps of
-clock-pin slew at TT, hold +8.79 ps at FF), but the own clock check failed:
-353.2 ps of insertion at SS at a pivot pair register, over the 350 ps
-limit, because the tree builder's delay buffers ahead of the pair gates had
-been chosen before the leaf buffers moved (`runs/r16_development.rst`). The
-tree stage now removes such surplus delay buffers (Specification, Section
-14.3). The development build with that change (r17), the DRC seeds on its
-layout and the release run, one `make signoff SIGNOFF_ARGS=--record` on a
-fresh clone followed by `signoff run signoff/pwc20.toml --release`, are
-still to come.
+One `make signoff SIGNOFF_ARGS=--record` on a fresh clone of `806baf0`
+(run r18) ended in SIGNOFF PASS with every own check passing, and
+`signoff run signoff/pwc20.toml --release` passed on that build
+(`runs/r18_release.rst`). Release 2.0 is signed off. The development
+builds that led to it are recorded in `runs/r15_development.rst`,
+`runs/r16_development.rst` and `runs/r17_development.rst`, and the DRC of
+further windows in `runs/r17_drc_windows.rst`.
 
-Release 1.2, commit `77e2895`, is the current release and is signed off
-(run r14: SIGNOFF PASS on both configurations, every own check passing, and
-`--release` passed). It is an ECO on release 1.1's routed database. Release
-1.1 is commit `a7e536d` and release 1.0 is commit `df29e8b`. Each is built
-from a checkout of its own commit with `make signoff`.
+Release 1.2 (commit `77e2895`, run r14), release 1.1 (`a7e536d`) and
+release 1.0 (`df29e8b`) are the releases on the outline of release 1.x.
+Each is built from a checkout of its own commit with `make signoff`.
 
-![Routed layout of the release 2.0 development build r15](runs/layout_r15.png)
+![Routed layout of release 2.0, run r18](runs/layout_r18.png)
 
-The picture shows the routed GDS of run r15 (M3 to M7) on its 155.412 x
-103.680 um die: the intake SRAMs on the west edge, the working SRAMs west of
+The picture shows the routed GDS of run r18 (M3 to M7) on its 155.034 x
+103.410 um die: the intake SRAMs on the west edge, the working SRAMs west of
 the lanes, the FIFO SRAM on the east edge. `runs/congestion_r15.png` shows
-the global router's use of M2 to M7 on the same build, with no GCell over
-its capacity. `runs/layout_r14.png` shows release 1.2.
+the global router's use of M2 to M7 on the first development build, with
+no GCell over its capacity. `runs/layout_r14.png` shows release 1.2.
 
 ## Targets and results
 
 The table gives each target against release 1.2's release run (r14, commit
-`77e2895`) and against the first development build of release 2.0 (r15,
-commit `5fdfb80`), on the routed layout with parasitics extracted by the
-sign-off command, unless the table says otherwise. The r15 figures come
-from a netlist that release 2.0 will not ship (see above). Figures at the
-SRAM pins, the SRAM power and the drop rest on the SRAMs' typical-only views
-and are estimates.
+`77e2895`) and release 2.0's (r18, commit `806baf0`), on the routed layout
+with parasitics extracted by the sign-off command, unless the table says
+otherwise. Figures at the SRAM pins, the SRAM power and the drop rest on the
+SRAMs' typical-only views and are estimates.
 
-| Target | Limit | Release 1.2 (r14) | Release 2.0, development (r15) | Source |
+| Target | Limit | Release 1.2 (r14) | Release 2.0 (r18) | Source |
 |---|---|---|---|---|
-| Setup slack at SS, func and shift | at least +5 ps | +12.64 ps, +6,378 ps | +17.92 ps, +6,295 ps | signoff goals, slack |
-| Clock-pin slew at TT | 45 ps (sign-off limit 60 ps) | 42.1 ps, reset synchronizer | 42.1 ps, a lane register | signoff goals, clocks |
-| Power at TT on the workload | 40.9 mW | 33.49 mW | 33.56 mW (+0.07, estimate) | signoff power, goals |
-| Hold at FF, SS and TT (8 ps) | slack >= 0 | +5.11 ps at FF (shift), +5.65 ps (func) | +1.64 ps at FF, both modes | signoff slack |
+| Setup slack at SS, func and shift | at least +5 ps | +12.64 ps, +6,378 ps | +17.97 ps, +6,274 ps | signoff goals, slack |
+| Clock-pin slew at TT | 45 ps (sign-off limit 60 ps) | 42.1 ps, reset synchronizer | 43.8 ps, a lane register | signoff goals, clocks |
+| Power at TT on the workload | 40.9 mW | 33.49 mW | 33.79 mW (+0.30, estimate) | signoff power, goals |
+| Hold at FF, SS and TT (8 ps) | slack >= 0 | +5.11 ps at FF (shift), +5.65 ps (func) | +1.12 ps at FF (shift), +2.31 ps (func) | signoff slack |
 | Clock gating checks, both modes, every corner | slack >= 0 | met, 32 gates | met, 32 gates | signoff slack |
 | Fabric clock (60 ps) | 2.5 ns, slack >= 0 | met | met | signoff slack |
-| Port budgets: intake 425 ps, weights 380 ps, AHB-Lite 1.25 ns | met | met, port registers within 27.7 ps of the mean | met, within 29.0 ps | signoff slack, sdc, clocks |
-| Clock insertion and skew at SS | 350 ps, 80 ps | 317.1 ps, 47.8 ps | 327.5 ps, 56.0 ps | `make check-clock` |
-| Clock insertion and skew at FF | 350 ps, 80 ps | 207.5 ps, 36.1 ps | 214.8 ps, 42.1 ps | `make check-clock` |
-| Vt mix by cell count | RVT >= 35%, SLVT <= 25% | 96.5% RVT, 0% SLVT | 96.4% RVT, 0% SLVT | `make check-vt` |
-| Outline | 3:2, die area at most 16,460 um2 (2.0: its derived area) | 157.086 x 104.760 um | 155.412 x 103.680 um, 16,113 um2 (r15's netlist) | signoff goals |
-| Starting utilization | 54 +/- 1% | 52.50% (open) | 53.96% | `make check-util` |
+| Port budgets: intake 425 ps, weights 380 ps, AHB-Lite 1.25 ns | met | met, port registers within 27.7 ps of the mean | met, within 18.4 ps | signoff slack, sdc, clocks |
+| Clock insertion and skew at SS | 350 ps, 80 ps | 317.1 ps, 47.8 ps | 339.6 ps, 51.6 ps | `make check-clock` |
+| Clock insertion and skew at FF | 350 ps, 80 ps | 207.5 ps, 36.1 ps | 219.7 ps, 39.2 ps | `make check-clock` |
+| Vt mix by cell count | RVT >= 35%, SLVT <= 25% | 96.5% RVT, 0% SLVT | 95.5% RVT, 0% SLVT | `make check-vt` |
+| Outline | 3:2, die area at most 16,460 um2 (2.0: its derived 16,032.1 um2) | 157.086 x 104.760 um | 155.034 x 103.410 um, 16,032 um2, ratio 1.4992 | signoff goals |
+| Starting utilization | 54 +/- 1% | 52.50% (open) | 53.95% | `make check-util` |
 | Pin edges and order | as release 1.x | frozen | all 263 pins in release 1.x's order | `make check-pins` |
 | Signal layers | M1 to M7 | M2 to M7 | M2 to M7, no router markers | signoff routing |
-| Static IR drop per rail | 3% | 0.98% VDD, 0.90% VSS | 1.01% VDD, 1.00% VSS (estimate) | signoff ir |
-| Fixed loop | 20 cycles | 18 | failed to build on r15's RTL; 18 on the RTL of `a0c5963` | `make check-loop` |
+| Static IR drop per rail | 3% | 0.98% VDD, 0.90% VSS | 1.24% VDD, 1.18% VSS (estimate) | signoff ir |
+| Fixed loop | 20 cycles | 18 | 18 | `make check-loop` |
 | Throughput | 512 cycles per PRG | 313 | 313 | signoff bench |
-| Size | about 48,000 cells | 42,587 synthesized, 46,964 placed | 43,108 synthesized, 47,666 placed | signoff size |
+| Size | about 48,000 cells | 42,587 synthesized, 46,964 placed | 42,698 synthesized, 47,481 placed | signoff size, `make check-vt` |
 | Scan | eight chains, balanced within 10% | 8 chains of 610 to 611 flops | 8 chains of 614 to 615 flops | `make check-scan` |
-| DRC and LVS | no class beyond a stock block's | none | none on seed 0's 36 windows | signoff drc, lvs |
+| DRC and LVS | no class beyond a stock block's | none | none on seeds 0 to 40 (156 of 176 windows drawn) | signoff drc, lvs |
 | Coverage | 90% of lines and branches | 99.5%, 99.0% | 99.5%, 99.0% | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | signoff mutants |
-| Four-state check | no unknown control output after reset | pass | failed to build on r15's RTL; passes on the RTL of `a0c5963` | `make check-x` |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | built and compared | built; compared, but two items failed on three unloaded nets | `make views`, `make check-views` |
+| Four-state check | no unknown control output after reset | pass | pass | `make check-x` |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | built and compared | built and compared, 19 items | `make views`, `make check-views` |
 
 ## Power
 
@@ -116,17 +102,17 @@ no design change moves. The SRAM figures are therefore estimates.
 
 The power by group is given below in mW for releases 1.0 and 1.1 (runs r10
 and r12; release 1.2's ECO left release 1.1's figures within 0.001 mW) and
-for the development build r15, whose 33.56 mW is 0.07 mW over release
-1.2's 33.49 mW. `make power-units` splits it by unit as well
-(Emersonite-PWC Specification, Section 12).
+for release 2.0 (r18), whose 33.79 mW is 0.30 mW over release 1.2's
+33.49 mW. `make power-units`
+splits it by unit as well (Emersonite-PWC Specification, Section 12).
 
-| Group | Release 1.0 (r10) | Release 1.1 (r12) | Release 2.0, development (r15) |
+| Group | Release 1.0 (r10) | Release 1.1 (r12) | Release 2.0 (r18) |
 |---|---|---|---|
 | SRAM macros, views and constant budget | 31.29 | 14.97 | 14.97 |
-| combinational | 9.38 | 9.47 | 9.48 |
-| sequential | 6.87 | 5.95 | 5.98 |
-| clock network | 3.59 | 3.11 | 3.12 |
-| total | 51.13 | 33.49 | 33.56 |
+| combinational | 9.38 | 9.47 | 9.54 |
+| sequential | 6.87 | 5.95 | 6.11 |
+| clock network | 3.59 | 3.11 | 3.18 |
+| total | 51.13 | 33.49 | 33.79 |
 
 Each SRAM clock pin runs only in cycles that its port can use: 42.7% of the
 workload's cycles for an intake SRAM, 41.5% and 20.8% for the read and
@@ -137,22 +123,15 @@ load-enable muxes.
 
 ## Not judged and open
 
-- Release 2.0 is not signed off. The development build of the shipped
-  netlist with the tree-stage fix (r17), the DRC seeds on its layout, the
-  release run and `--release` are still to come. Until then the
-  figures above come from r15, whose netlist differs.
-- Own checks of r15: `check-x` and `check-loop` failed (Icarus could not
-  elaborate r15's row select) and `check-views` failed (three index copies
-  with no load had no parasitics in the SPEF). Commit `a0c5963` fixes the
-  RTL. On its floorplan no net is driven without a load, and on its RTL
-  `check-x` passes (8 items) and `check-loop` gives 18 cycles at two lanes
-  (19 at one), in a rehearsal on a clean clone.
-- Hold at FF is +1.64 ps on r15, on the FIFO SRAM's write data. The
-  post-route repair mends hold only where it is negative, so the margin is
-  thin.
+- Hold at FF is the thinnest margin of release 2.0: +1.12 ps in `shift`
+  and +2.31 ps in `func`, on `scan_in[1]` into a scan flop's SI pin. The
+  post-route repair mends hold only where it is negative, and it found
+  +1.49 ps there before its final reroute, so it added no hold buffer. The
+  target, a non-negative slack, is met (`runs/r17_development.rst`).
 - DRC: the sign-off's deck runs on 36 of the die's 176 windows, which the
-  command draws by seed. On r15 only seed 0 ran. Release 1.2's further seeds
-  are recorded in `runs/r12_drc_windows.rst` and `runs/r14_drc_windows.rst`.
+  command draws by seed. Seeds 0 to 40 ran on release 2.0's layout and drew
+  156 windows, all clean. The 20 windows that no seed drew are listed with
+  their places in `runs/r17_drc_windows.rst`, and they were not checked.
 - Antenna and LVS: the kit has no antenna rules and no LVS deck, so
   `antenna` was not applicable and LVS traced metal and vias to the cells'
   pins only, with the SRAMs as black boxes.
@@ -174,7 +153,9 @@ load-enable muxes.
   uncertainty, and chip integration must apply its own (Emersonite-PWC
   Integration, Section 2).
 - The post-route repair's route pass routes the whole block again (about
-  38 min), because routing only the repaired nets stopped on DRT-1231.
+  33 min), because routing only the repaired nets stopped on DRT-1231.
+- The power rise of 0.30 mW over release 1.2 was not split by unit against
+  release 1.2's; `make power-units` was not run on release 2.0.
 
 ## RTL
 
@@ -190,7 +171,7 @@ every release to a die area of at most 16,460 um2 and a width over height of
 1.49 to 1.51, and release 2.0's configuration adds its derived die area as a
 goal.
 
-| Figure | Release 1.0 (r07) | Release 1.1 and 1.2 (r12) | Release 2.0 (r16, commit `a0c5963`) |
+| Figure | Release 1.0 (r07) | Release 1.1 and 1.2 (r12) | Release 2.0 (r16 and r18, the same netlist) |
 |---|---|---|---|
 | Synthesized cells, SRAMs included, and standard-cell area | 45,090 cells, 5,979 um2 | 42,592 cells, 5,742 um2 | 42,703 cells, 5,745 um2 |
 | Standard cells after the scan swap | 6,335 um2 | 6,099 um2 | 6,104 um2 |
