@@ -236,7 +236,8 @@ Pin            Requirement
                to its registers (r18), which its Liberty models
                include.
 ``hclk``       400 MHz from the AHB-Lite fabric. It needs no phase relation to
-               ``clk``.
+               ``clk``. The lowest functional ``clk`` is given in
+               Emersonite-PWC Interface, Section 7.
 ``rst_n``      Active low. It may be asserted and released at any time,
                because the block synchronizes it. ``clk`` must run while it
                is low.

@@ -71,10 +71,11 @@ beat of a PRG is accepted apply to the whole PRG.
 
 ``s_axis_tready`` is high only while the core is out of reset, holds a
 configuration, and has an intake bank for the PRG (a free bank, or the bank of
-the PRG in progress). After a good PRG the intake switches to the other bank,
-and ``s_axis_tready`` stays low while that bank still holds a PRG waiting for
-its copy to the engine. The source may leave gaps (``s_axis_tvalid`` low)
-anywhere.
+the PRG in progress). Once a PRG's first beat is accepted, ``s_axis_tready``
+stays high until its ``s_axis_tlast`` unless ``rst_n`` falls. After a good PRG
+the intake switches to the other bank, and ``s_axis_tready`` stays low while
+that bank still holds a PRG waiting for its copy to the engine. The source may
+leave gaps (``s_axis_tvalid`` low) anywhere.
 
 A PRG ends only at ``s_axis_tlast``. The rules for PRGs whose length differs
 from 8N are listed in the table below.
@@ -129,8 +130,10 @@ come straight from the output register of the FIFO. Of the FIFO RAM's inputs,
 
 Weight sets leave in the order of their PRGs. The output FIFO holds four sets.
 While the sink holds ``m_axis_tready`` low, the FIFO fills, the engine then
-waits for a free slot, and the intake banks fill until ``s_axis_tready`` goes
-low. No data is lost to backpressure. Gaps in ``m_axis_tvalid`` are allowed
+waits for a free slot, and the intake banks fill. With ``m_axis_tready`` held
+low the block takes eight good PRGs (four sets in the FIFO, one in each
+working SRAM, one in each intake bank) before ``s_axis_tready`` stays low. No
+data is lost to backpressure. Gaps in ``m_axis_tvalid`` are allowed
 anywhere, and the sink must not rely on their presence or absence.
 
 4 AHB-Lite slave
@@ -172,7 +175,8 @@ Offset  Name        Access  Reset   Fields
 0x00    CTRL        W       0       [0] COMMIT, write 1 to send COUNT, ALPHA and RECIP to
                                     the engine as one set, reads 0
 0x04    STATUS      R       0       [0] XFER_BUSY, a configuration transfer is in flight.
-                                    [1] COMMIT_PENDING, a commit waits behind it.
+                                    [1] COMMIT_PENDING, a commit waits for its transfer
+                                    to start.
                                     [2] CORE_READY, the core holds a configuration.
 0x08    IRQ_STATUS  R/W1C   0       [0] PRG_DONE, [1] FRAME_ERROR, [2] CONFIG_ERROR
 0x0C    IRQ_ENABLE  R/W     0       [2:0] enable for the IRQ_STATUS bit of the same position
@@ -226,8 +230,9 @@ XFER_BUSY or COMMIT_PENDING set until the handshake has returned to idle. Once
 a STATUS read after a COMMIT shows both bits at 0, and no fabric reset came in
 between, the core holds the set of that COMMIT or of a later one, and the PRGs
 whose first beat is sent after that read use it. With both domains out of reset
-a transfer completes within 16 ``hclk`` cycles (design bound, not measured
-by a test).
+a transfer completes within 16 ``hclk`` cycles of the end of the COMMIT's data
+phase, or, when a transfer is in flight then, of that transfer's completion
+(design bound, not measured by a test).
 
 6.2 Events and interrupt
 ------------------------
@@ -235,23 +240,25 @@ by a test).
 The events and their sources are listed below. Each bit of IRQ_STATUS stays
 set until software writes 1 to it.
 
-=============  =================================================================  ============
+=============  =================================================================  =============================
 Bit            Set when                                                           Also
-=============  =================================================================  ============
-PRG_DONE       beat 31 of a weight set is accepted on the weight output           PRG_COUNT+1
+=============  =================================================================  =============================
+PRG_DONE       beat 31 of a weight set is accepted on the weight output           PRG_COUNT+1, on the same edge
 FRAME_ERROR    a PRG is discarded at its ``s_axis_tlast`` (Section 2)
 CONFIG_ERROR   a write to COUNT, ALPHA or RECIP is out of range (Section 5)
-=============  =================================================================  ============
+=============  =================================================================  =============================
 
 PRG_DONE and FRAME_ERROR cross from the core, each in its own four-phase
 handshake behind a small saturating counter of pending events. An event
-reaches IRQ_STATUS within 16 ``hclk`` cycles (design bound, not measured by a
-test). The counter holds PRG_DONE events that arrive during a handshake, and
-they are at least 32 ``clk`` cycles apart, so without a reset PRG_COUNT counts
-all completed PRGs.
-FRAME_ERROR events that come faster than the handshake may merge, and the bit
-shows only that at least one occurred. CONFIG_ERROR is set on the edge that
-ends the write's data phase.
+reaches IRQ_STATUS within 16 ``hclk`` cycles of the ``clk`` edge that raises
+it (the edge that accepts beat 31 or the ``s_axis_tlast``), or, while others
+of its class are pending, within 16 ``hclk`` cycles of the recording of the
+one before it (design bound, not measured by a test). The counter holds three
+pending events of each class, and a further one merges with them. PRG_DONE
+events are at least 32 ``clk`` cycles apart, so without a reset PRG_COUNT
+counts all completed PRGs. The FRAME_ERROR bit shows only that at least one
+PRG was discarded. CONFIG_ERROR is set on the edge that ends the write's data
+phase.
 
 ``irq`` is high while any IRQ_STATUS bit is set together with its IRQ_ENABLE
 bit. It comes from a flop, so it follows a change of either register one
@@ -263,7 +270,10 @@ bit. It comes from a flop, so it follows a change of either register one
 Each clock domain has its own reset, and either can be asserted while the
 other runs. No port accepts a transfer while the logic behind it is in reset.
 ``clk`` must run while ``rst_n`` is low and ``hclk`` while ``hresetn`` is low,
-because both resets act synchronously.
+because both resets act synchronously. In functional operation ``clk`` must
+run at least 1.5 times as fast as ``hclk`` (600 MHz with ``hclk`` at
+400 MHz). The ``hclk``-cycle bounds of Sections 6 and 7 are those at the
+rated clocks.
 
 ``rst_n`` reaches the core flops through the reset synchronizer and two
 retiming flops. ``s_axis_tready`` and ``m_axis_tvalid`` are low within four
@@ -310,8 +320,8 @@ The effect of each reset alone on every port and register is given below.
    * - STATUS.XFER_BUSY
      - 1 during the automatic transfer. A transfer in flight completes after
        the reset.
-     - Reset to 0. It can read 1 for a few cycles after the reset if the
-       reset cut a transfer short.
+     - Reset to 0. It can read 1 for at most four ``hclk`` cycles after the
+       reset if the reset cut a transfer short.
    * - STATUS.COMMIT_PENDING
      - Kept. The pending commit is sent after the automatic transfer.
      - Reset to 0. A pending commit is forgotten.
@@ -323,8 +333,11 @@ The effect of each reset alone on every port and register is given below.
    * - IRQ_STATUS
      - Kept. A PRG_DONE or FRAME_ERROR in flight may be lost, and none is
        created.
-     - Reset to 0. Events raised in the core and not yet recorded are
-       recorded after the reset. One caught in mid-handshake may be lost.
+     - Reset to 0. Up to three events of each class raised in the core
+       during the reset are recorded after it, and further ones are lost.
+       One caught in mid-handshake may be lost, and so may an event raised
+       in the first four ``hclk`` cycles after ``hresetn`` rises while three
+       of its class are held.
    * - IRQ_ENABLE
      - Kept.
      - Reset to 0.
@@ -403,7 +416,7 @@ resource, the check is an assertion bound into the RTL, which
      - test=core_reset, core reset during a configuration transfer
    * - Fabric reset during a configuration transfer
      - The core keeps the old set or takes the new set whole, never a mix.
-       XFER_BUSY can read 1 for a few cycles after the reset (Section 7).
+       XFER_BUSY after the reset is given in Section 7.
      - test=fabric_reset, fabric reset during a configuration transfer
    * - COMMIT in the first cycle after a fabric reset that cut a transfer
        short

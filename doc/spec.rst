@@ -606,7 +606,9 @@ transfer starts, with the request and the synchronized acknowledge low and the
 request low for the two previous ``hclk`` cycles. The core captures it on the
 synchronized rising edge of the request. The two-cycle quiet period covers a
 core that still acts on a request that fell up to three ``clk`` cycles
-earlier, and the two cycles that the synchronizers need after a fabric reset.
+earlier, which fit in two ``hclk`` cycles at the lowest functional ``clk``
+(Emersonite-PWC Interface, Section 7), and the two cycles that the
+synchronizers need after a fabric reset.
 The first case arises when a core reset drops the acknowledge while the
 request is up, so that the core captures the set again after its reset. After
 a fabric reset, COMMIT_PENDING and the configuration-missing level take two
@@ -777,9 +779,9 @@ setup repair moved to LVT.
 
 The block has full scan. Every flop except the two in ``pwc_rst_sync`` is a
 scan flop on one of eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``),
-stitched in placement order and balanced within 10%. In the final netlist
-the 4,882 scan flops form six chains of 610 flops and two of 611, and no
-chain ends on the first stage of a crossing (r09, and again r12). The kit's
+stitched in placement order and balanced within 10%, and no chain ends on
+the first stage of a crossing. The chain lengths of the current release are
+given in Emersonite-PWC Integration, Section 6. The kit's
 scan flop (SDFH) has only a QN output, so every flop inverts the data
 shifted through it. A chain of odd length delivers its pattern inverted, and
 test patterns must allow for each chain's parity.
@@ -789,7 +791,7 @@ The chains shift at 100 MHz on ``clk`` with both ``test_mode`` and
 bypasses the core reset synchronizer, so one clock pin shifts all flops.
 ``make check-scan`` shifts a pattern through each chain of the final netlist
 in these conditions and checks it at ``scan_out``. All eight chains pass
-(r09 and r12).
+(r18).
 
 11 Sizes and margins
 ====================

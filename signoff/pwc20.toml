@@ -71,7 +71,7 @@ reason = "four-phase request and acknowledge levels of the configuration transfe
 scheme = "qualified"
 from   = ["u_cdc.holding"]
 to     = ["u_cdc.cfg_count", "u_cdc.cfg_alpha", "u_cdc.cfg_recip"]
-reason = "the holding register is stable while the request is up, and the core loads it on the synchronized rising edge of the request"
+reason = "the holding register is stable while the request is up, which holds with clk at least 1.5 times as fast as hclk, and the core loads it on the synchronized rising edge of the request"
 
 [[crossing]]
 scheme = "reset"
